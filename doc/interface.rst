@@ -1,0 +1,469 @@
+Helenium-SBC interface
+======================
+
+Helenium-SBC takes snoop requests from the home agent on its west edge,
+sends one 64-bit core snoop to every core of each flagged cluster over the
+link of that die on its east edge, combines the acks and returns one
+response per request. Owner data is returned on a separate 256-bit output
+ahead of the response when it arrives early. This document gives every port,
+format and register of the top level ``helenium`` and of the link-port
+partition ``helenium_port``, with the rules that a testbench checks.
+
+All single-bit controls are active high unless the name ends in ``_n``.
+Transfers on valid/ready ports take place on a rising edge of the port's
+clock at which both are high. ``ENTRIES`` is the number of outstanding
+entries (64 to 128, default 128).
+
+Top-level ports
+---------------
+
+Core side, west edge, clock ``clk``:
+
+================== ===== ===== ==============================================
+Port               Dir   Width Description
+================== ===== ===== ==============================================
+``clk``            in    1     core clock, 1.0 GHz
+``rst_n``          in    1     core reset, asynchronous assertion
+``req_valid``      in    1     request valid
+``req_ready``      out   1     request accepted when high with ``req_valid``
+``req_data``       in    128   request, format below
+``rsp_valid``      out   1     one response per cycle in which it is high
+``rsp_data``       out   64    response, format below
+``rsp_credit``     in    1     returns one response credit per cycle high
+``rsp_dat_valid``  out   1     one data beat per cycle in which it is high
+``rsp_dat_data``   out   256   data beat
+``rsp_dat_id``     out   7     request ID of the line
+``rsp_dat_last``   out   1     marks the second beat of a line
+``rsp_dat_credit`` in    1     returns one beat credit per cycle high
+``scan_en``        in    1     scan shift enable
+``scan_mode``      in    1     scan mode, selects ``clk`` at every clock mux
+``scan_in``        in    10    scan chain inputs
+``scan_out``       out   10    scan chain outputs
+================== ===== ===== ==============================================
+
+Configuration side, north edge, clock ``cfg_clk`` (``clk`` divided by two):
+
+================== ===== ===== ==============================================
+Port               Dir   Width Description
+================== ===== ===== ==============================================
+``cfg_rst_n``      in    1     configuration reset, asynchronous assertion
+``axi_clk``        out   1     the divided clock ``cfg_clk``, forwarded
+``axi_awvalid``    in    1     AXI4-Lite write address channel
+``axi_awready``    out   1
+``axi_awaddr``     in    8
+``axi_wvalid``     in    1     AXI4-Lite write data channel
+``axi_wready``     out   1
+``axi_wdata``      in    32
+``axi_wstrb``      in    4
+``axi_bvalid``     out   1     AXI4-Lite write response channel
+``axi_bready``     in    1
+``axi_bresp``      out   2
+``axi_arvalid``    in    1     AXI4-Lite read address channel
+``axi_arready``    out   1
+``axi_araddr``     in    8
+``axi_rvalid``     out   1     AXI4-Lite read data channel
+``axi_rready``     in    1
+``axi_rdata``      out   32
+``axi_rresp``      out   2
+================== ===== ===== ==============================================
+
+Link side, east edge, one set for each port ``N`` of 0 to 3, clock
+``pN_lnk_clk``:
+
+==================== ===== ===== ============================================
+Port                 Dir   Width Description
+==================== ===== ===== ============================================
+``pN_lnk_clk``       in    1     link clock of port N, about 1.0 GHz
+``pN_lnk_rst_n``     in    1     link reset of port N, asynchronous assertion
+``pN_tx_valid``      out   1     transmit flit valid
+``pN_tx_ready``      in    1     adapter accepts the flit
+``pN_tx_data``       out   256   transmit flit, four core snoops
+``pN_rx_valid``      in    1     receive flit valid
+``pN_rx_ready``      out   1     the block accepts the flit
+``pN_rx_data``       in    256   receive flit, an ack flit or a data flit
+``pN_rx_rst_req``    out   1     asks the adapter to reset its link
+==================== ===== ===== ============================================
+
+The ``pN_`` ports of the top connect one to one to the east ports of
+partition ``u_portN``.
+
+Formats
+-------
+
+Request (``req_data``):
+
+======== ====== ============================================================
+Bits     Field  Meaning
+======== ====== ============================================================
+45:0     addr   line address, physical address bits 51 to 6
+48:46    type   snoop type, 1 to 7; 0 is rejected
+55:49    id     request ID
+95:56    (none) reserved, ignored
+127:96   mask   cluster mask, die ``d`` in bits ``96+8d+7`` to ``96+8d``
+======== ====== ============================================================
+
+Cluster ``c`` of die ``d`` holds cores ``8c`` to ``8c+7`` of that die, so
+mask bit ``8d+c`` flags those eight cores.
+
+Core snoop, four to a transmit flit, slot ``s`` in bits ``64s+63`` to
+``64s``:
+
+======== ====== ============================================================
+Bits     Field  Meaning
+======== ====== ============================================================
+5:0      core   core number within the die
+7:6      gen    generation of this attempt on this port
+14:8     entry  outstanding entry
+17:15    type   snoop type; 0 marks an empty slot
+63:18    addr   line address
+======== ====== ============================================================
+
+Ack flit (receive):
+
+======== ====== ============================================================
+Bits     Field  Meaning
+======== ====== ============================================================
+6:0      entry  outstanding entry
+8:7      gen    generation copied from the snoops answered
+9        data   two data flits follow this flit
+15:10    owner  core that forwards the line, meaningful when ``data`` is 1
+17:16    state  0: the acking cores keep no copy, 1: they keep a shared copy
+63:18    (none) reserved, sent as zero, ignored
+127:64   cores  mask of acking cores
+255:128  (none) reserved, sent as zero, ignored
+======== ====== ============================================================
+
+States 2 and 3 are treated as 0. A data flit carries 32 bytes of the line,
+bytes 0 to 31 in the first and 32 to 63 in the second, byte ``k`` in bits
+``8k+7`` to ``8k``.
+
+Response (``rsp_data``):
+
+======== ========= ========================================================
+Bits     Field     Meaning
+======== ========= ========================================================
+6:0      id        request ID
+8:7      status    0: complete, 1: time-out error, 2: port reset,
+                   3: rejected (type 0)
+9        data      a data line for this ID is sent on ``rsp_dat_``
+15:10    owner     core that forwarded the line, when ``data`` is 1
+17:16    die       die of that core, when ``data`` is 1
+21:18    shared    bit ``d``: an accepted ack of die ``d`` had state 1
+23:22    reissues  reissue commands sent for the request, saturating at 3
+63:24    (none)    zero
+======== ========= ========================================================
+
+Request processing
+------------------
+
+A request is taken when ``req_valid`` and ``req_ready`` are high at a rising
+edge of ``clk``. ``req_ready`` is a register output and never depends on
+``req_data`` in the same cycle. The block takes one request per cycle.
+
+A request with type 0 takes no entry and gets a response with status 3. A
+request with an all-zero mask takes no entry and gets a response with status
+0. Both keep their order with each other but are free in order against
+responses of requests that take an entry.
+
+Any other request takes an entry from a free list kept in first-in,
+first-out order. For each die ``d`` with a non-zero mask byte, port ``d``
+sends one core snoop to each of the eight cores of every flagged cluster, in
+order of rising cluster and then rising core, two flits for each cluster and
+four snoops in each flit. Snoops of one request are never interleaved with
+another request's on one port. Ports proceed independently, so the order of
+snoops of two requests can differ between ports.
+
+Acks
+~~~~
+
+Each port keeps for every entry the mask of cores that still owe an ack (the
+owed mask) and a 2-bit generation. An ack flit is applied to its entry on
+its port when its generation equals the port's current generation for that
+entry. It then clears the owed bits of the acking cores. An ack flit whose
+generation differs, or whose cores owe nothing, changes no owed bit and is
+counted in ``DROPS``\ N. A port has answered when its owed mask turns from
+non-zero to zero. When every port of the entry has answered, the response
+is issued with status 0 and the entry's generation advances on every port,
+so no later ack can match it.
+
+Acks of one port are applied in their arrival order. Acks for the same entry
+on two ports in the same cycle are applied in the same cycle, and the
+response is issued once.
+
+Time-out and reissue
+~~~~~~~~~~~~~~~~~~~~
+
+Each port times every entry that has owed cores on that port. A global tick
+occurs every ``TIMEOUT`` core cycles. An entry's time-out expires on the
+second tick after its snoops or its last reissue were queued, so between
+``TIMEOUT`` and twice ``TIMEOUT`` cycles later. Ticks of a port pause while
+its receive side waits for a data grant.
+
+On expiry the port asks for a reissue. If the entry has had fewer than
+``RETRY`` reissues on that port, the block advances the port's generation
+for the entry and sends a core snoop to each core that still owes an ack,
+carrying the new generation. Acks of earlier attempts are then dropped and
+counted, because cores answer snoops in the order received and the link
+keeps order, so the ack of the newest attempt comes last. If the limit is
+reached, the request completes with status 1, every owed mask of the entry
+is cleared and its generation advances on every port.
+
+Owner data
+~~~~~~~~~~
+
+An ack flit with ``data`` set is followed by its two data flits. Such a flit
+leaves the receive FIFO only when it and both data flits are in the FIFO and
+the top has reserved one of the 64 lines of the forwarded-data buffer for
+that port. The three flits then leave in three consecutive cycles, and
+nothing between the FIFO and the buffer stalls.
+
+The line is accepted when its ack flit belongs to the live request of the
+entry (its generation is one used by an attempt of the request on that port)
+and the request has received no line yet. The decision is taken once, when
+the ack flit is checked, and holds even if the request completes before the
+beats are written. An accepted line is sent on ``rsp_dat_`` as two beats with
+the request's ID, ``rsp_dat_last`` on the second, as soon as beat credits
+allow, and whether or not the request has completed. A line that is not
+accepted is discarded. A request sends at most one line. The ack part of a
+data-carrying ack flit follows the rules for acks.
+
+Entry release
+~~~~~~~~~~~~~
+
+An entry returns to the free list when its response has been issued and its
+line, if accepted, has been written into the buffer. An entry that was
+reissued, or completed with status 1 or 2, returns only after one further
+time-out period (two ticks), so that late copies of its snoops drain first.
+
+Order between responses and data
+--------------------------------
+
+========================================== ==================================
+Requests that meet                          Outcome
+========================================== ==================================
+two requests with the same line address     independent; the block does not
+                                            compare addresses, and their
+                                            responses are in completion order
+two requests with the same ID               independent; the home agent must
+                                            not reuse an ID before its
+                                            response and line have arrived
+a response and the line of the same ID      order free; ``data`` in the
+                                            response says whether a line comes
+an ack and the allocation write of one      the allocation write is applied
+scoreboard word in the same cycle           first, the ack then sees it
+two acks of one entry on one port in        applied one after the other, the
+consecutive cycles                          second sees the first's result
+two ports finishing one entry in one cycle  one response
+two ports asking for a data grant in one    round robin; one grant per two
+cycle                                       cycles over all ports
+a link reset between an ack flit and its    cannot occur; the three flits are
+data flits                                  read out before the flush
+========================================== ==================================
+
+Credits
+-------
+
+Both west outputs use credits. After a core reset the block holds no credit
+of either kind. A cycle with ``rsp_credit`` high adds one response credit,
+and one with ``rsp_dat_credit`` high adds one beat credit. Each response uses
+one response credit and each beat one beat credit. The home agent must not
+hold more than 64 of either outstanding. With no beat credit, lines wait in
+the buffer, and once the buffer is full the data grants stop and data ack
+flits wait in the receive FIFOs.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is ``clk`` divided by two on the block, synchronous to it. It is
+forwarded on ``axi_clk``, and the AXI4-Lite port delays count from the same
+edges. Link clocks are asynchronous to ``clk`` and to each other.
+
+========================== ===================================================
+Reset                      What a reset of this domain alone does
+========================== ===================================================
+``rst_n``                  clears all entries, queues, counters and credits,
+                           flushes both sides of every FIFO and raises every
+                           ``pN_rx_rst_req``; configuration is kept
+``cfg_rst_n``              returns the registers to their defaults; core
+                           traffic continues with the default settings
+``pN_lnk_rst_n``           flushes port N's FIFOs and completes every request
+                           that owes acks on port N with status 2 once its
+                           other ports have answered; other ports continue
+========================== ===================================================
+
+Each reset must be held asserted for at least 16 cycles of the slower of the
+clocks that it reaches. No port accepts a transfer while the logic behind it
+is in reset: ``req_ready`` is low during a core reset, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` during a configuration reset, and
+``pN_rx_ready`` and ``pN_tx_valid`` during a core or link reset of port N.
+
+During a core reset, and after it until port N's link has been reset,
+``pN_rx_rst_req`` is high and ``pN_rx_ready`` low, so no flit sent before the
+core reset reaches a new entry. ``pN_rx_rst_req`` falls after ``pN_lnk_rst_n``
+has been asserted while the core was out of reset. The adapter answers a high
+``pN_rx_rst_req`` by resetting the link; if it resets the link while the
+core is still in reset, the request stays high and it resets again.
+
+During a link reset of port N, requests that target die N wait at the
+intake, because port N takes no snoop command. Requests that owe acks on
+port N are completed with status 2 as soon as their other ports have
+answered, and they keep any line already accepted.
+
+Throughput and latency
+----------------------
+
+The intake takes one request per cycle. Each port sends one flit per link
+cycle while it has snoops to send and ``pN_tx_ready`` is high. A request
+with one cluster on every die needs two flits on every port and sustains one
+request every two cycles.
+
+The latency limits count core clock edges after the event, without
+contention. Because the FIFO events are inside the block, a testbench
+measures at the ports with every link clock equal in period to ``clk`` and
+subtracts the fixed crossing cycles of the FIFOs given here.
+
+===================================== ====== =================================
+Path                                  Limit  Measured at the ports as
+===================================== ====== =================================
+request taken to its first flit       7      request taken to the first
+written into a transmit FIFO                 ``pN_tx_valid``, minus 3
+owner data leaving a receive FIFO to  7      second data flit taken at
+``rsp_dat_valid`` of its first beat          ``pN_rx`` to the first beat on
+                                             ``rsp_dat_``, minus 6
+last ack leaving a receive FIFO to    5      last ack flit taken at ``pN_rx``
+``rsp_valid`` of the response                to ``rsp_valid``, minus 3
+===================================== ====== =================================
+
+A flit written into a transmit FIFO at core edge ``W`` is on ``pN_tx_data``
+after the third link edge after ``W``. A flit taken at ``pN_rx`` at link edge
+``L`` can leave the receive FIFO at the third core edge after ``L``. For a
+data line, the partition raises its grant request at that edge and the top
+grants at the next, the ack flit leaves at the edge after and the first data
+flit one edge later, which gives the 6.
+
+Configuration registers
+-----------------------
+
+32-bit AXI4-Lite, byte addresses, one read and one write outstanding. A write
+is taken when the address and data channels are both valid; ``axi_wstrb``
+selects bytes. Writes to read-only or unused addresses are ignored, and
+reads of unused addresses return 0. Every response is OKAY.
+
+======= ========== ==== ====================================================
+Address Name       Type Fields, defaults
+======= ========== ==== ====================================================
+0x00    CTRL       RW   bit 0 ``gating``: regional clock gates may close (1)
+0x04    TIMEOUT    RW   bits 15:0: tick period in core cycles (0x0100);
+                        values below 16 act as 16
+0x08    RETRY      RW   bits 1:0: reissue limit for each port, 0 to 2 (2);
+                        3 acts as 2
+0x0C    STATUS     RO   bits 7:0 entries in use, bits 15:8 ``ENTRIES`` mod
+                        256, bits 19:16 ports in link reset
+0x10    DROPS0     RO   acks dropped on port 0, 32 bits, wrapping
+0x14    DROPS1     RO   acks dropped on port 1
+0x18    DROPS2     RO   acks dropped on port 2
+0x1C    DROPS3     RO   acks dropped on port 3
+0x20    REISSUES   RO   reissue commands sent on all ports, wrapping
+0x24    ERRORS     RO   responses with status 1, wrapping
+0x28    ID         RO   0x48534243
+======= ========== ==== ====================================================
+
+The counters are cleared by a core reset. With 128 entries, STATUS bits 15:8
+read 0x80.
+
+Partition ports
+---------------
+
+``helenium_port`` is one link port. Its west ports face the top's strip and
+run on ``clk``; its east ports are the top's ``pN_`` ports without the
+prefix.
+
+============== ===== ===== ===================================================
+Port           Dir   Width Description
+============== ===== ===== ===================================================
+``clk``        in    1     core clock
+``rst_n``      in    1     core reset pin, asynchronous assertion
+``gate_en``    in    1     the top's enable for this partition's clock gate,
+                           meant for the next cycle
+``snp_valid``  in    1     snoop command valid
+``snp_ready``  out   1     the command queue takes a command this cycle
+``snp_reissue`` in   1     0: new request, 1: reissue
+``snp_entry``  in    7     entry
+``snp_gen``    in    2     generation to put in the core snoops
+``snp_type``   in    3     snoop type
+``snp_addr``   in    46    line address
+``snp_cores``  in    64    cores to snoop
+``ack_valid``  out   1     an ack flit was read out this cycle
+``ack_entry``  out   7     its entry
+``ack_gen``    out   2     its generation
+``ack_cores``  out   64    its acking cores
+``ack_owner``  out   6     its owner core
+``ack_state``  out   2     its line state
+``ack_data``   out   1     two data beats follow on ``dat_``
+``ack_lnk_rst`` out  1     the link is in reset, in the core domain
+``dat_req``    out   1     a data-carrying ack flit and both data flits are
+                           in the receive FIFO
+``dat_gnt``    in    1     the top has reserved a line for this port
+``dat_valid``  out   1     data beat valid
+``dat_last``   out   1     marks the second beat
+``dat_data``   out   256   data beat
+``rty_valid``  out   1     an entry's time-out has expired
+``rty_ready``  in    1     the top takes the reissue request
+``rty_entry``  out   7     its entry
+``rty_clr``    in    1     stop the time-out of ``rty_clr_entry``
+``rty_clr_entry`` in 7     entry whose owed mask on this port became empty
+``cfg_timeout`` in   16    tick period, static
+``scan_en``    in    1     scan shift enable
+``scan_mode``  in    1     scan mode
+``scan_in``    in    2     scan chain inputs, core and link domain
+``scan_out``   out   2     scan chain outputs
+``lnk_clk``    in    1     link clock
+``lnk_rst_n``  in    1     link reset pin
+``tx_valid``   out   1
+``tx_ready``   in    1
+``tx_data``    out   256
+``rx_valid``   in    1
+``rx_ready``   out   1
+``rx_data``    in    256
+``rx_rst_req`` out   1
+============== ===== ===== ===================================================
+
+Every partition output on the west edge is driven by a register, so the top
+can time it as a leaf-to-leaf path. ``snp_ready`` high in a cycle guarantees
+that a command in that cycle is taken. ``snp_cores`` of a new request holds
+the cluster byte expanded to eight bits for each cluster; of a reissue, the
+owed mask. The partition queues up to four commands and sends the flagged
+clusters of each in turn; a cluster with no core to snoop sends no flit, and
+a core that is not in ``snp_cores`` gets an empty slot in its cluster's
+flits.
+
+The top asserts ``dat_gnt`` for one cycle. The ack flit leaves the FIFO at
+the edge that samples ``dat_gnt``, and its two data beats follow on the two
+next edges. ``ack_*`` show the ack flit one edge after it leaves and
+``dat_*`` each beat one edge after it leaves. ``dat_req`` falls at the edge
+that samples ``dat_gnt`` and stays low for at least two cycles after it. The
+top grants at most once every two cycles over all ports.
+
+A reissue request stays valid until taken. Its time-out then stops until a
+reissue command for that entry arrives on ``snp_``, which restarts it. An
+``rty_clr`` stops it for good. The top ignores a reissue request for an entry
+that owes nothing on the port.
+
+During a link reset ``ack_lnk_rst`` is high, ``snp_ready`` and ``dat_req``
+are low and every time-out of the port is stopped.
+
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Each partition has a transmit and a receive FIFO of six 256-bit entries. The
+write and read pointers count through twelve states in a Gray code that
+changes one bit at every step, the wrap included: codes 2 to 13 of the 4-bit
+reflected Gray code, 0011, 0010, 0110, 0111, 0101, 0100, 1100, 1101, 1111,
+1110, 1010 and 1011. Each pointer crosses through a two-flop synchronizer and
+is decoded to binary before the full and empty comparisons. A synchronized
+pointer moves by at most one code step at each edge of its receiving clock.
+
+A lone reset of one side never moves a pointer that the other side still
+reads. The side in reset stops, and the reading side flushes by moving its
+read pointer up to the synchronized write pointer. Pointers return to their
+first code only while both the core and the link reset are asserted.
