@@ -1,0 +1,81 @@
+Helenium-SBC design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it. A second set of cases was found later by reading the plan against the
+requirements. Each case below was checked against the design, and the design
+was changed as stated. A bench run named in the last column is a run of the
+top-level testbench (``+test=NAME``).
+
+First review
+------------
+
+===== ================================================== ======== ====================================================== ==========================================
+ID    Failing case                                       Severity Fix                                                    Covered by
+===== ================================================== ======== ====================================================== ==========================================
+R1    The owner answers both a snoop and its reissue     serious  At most one line per request: the acceptance check     bench run ``reissue``
+      with data, so a second line leaves under the same           at the ack flit keeps a line only for the live
+      ID or, after reuse, under another request's ID.             request with no line yet.
+R2    An entry completes with error status, is freed,    serious  Every completion clears the entry's pending bits and   bench run ``reissue``; protocol model
+      and a late ack of the silent core completes it              advances its generation on every port.
+      again.
+R3    At one request every two cycles on every die,      serious  The two macros of a port are banked by entry bit 0;    bench run ``workload``
+      allocation writes and ack write-backs exceed one            allocation writes wait in a two-entry buffer, and      (``all_die_per_kcycle``);
+      macro write port.                                           every read is compared with it and with the            scoreboard pipeline model
+                                                                  write-back in flight.
+R4    A link reset falls between the two data beats of   serious  A data grant is asked only when the ack flit and both  bench run ``reset_link``
+      a line, so the entry's data never completes.                data flits are in the receive FIFO; once granted the
+                                                                  three flits are always read out, because a link reset
+                                                                  does not clear what the core side is reading.
+R5    The core resets alone with flits in flight; after  serious  During a core reset and until the link has been reset  bench run ``reset_core``
+      release a data flit is read as an ack, or a                 after it, ``pN_rx_rst_req`` is high and
+      pre-reset ack matches a reused entry.                       ``pN_rx_ready`` low.
+R6    ``axi_phase`` as a core-clock register leaves no   serious  Replaced by the forwarded divided clock ``axi_clk``    sign-off timing of ``axi_`` ports in
+      time under the 1,000 ps AXI4-Lite budget.                   (case S5).                                             ``func`` at SS
+R7    Four ports deliver data in the same cycles with    serious  A data ack leaves the FIFO only after the top has      bench run ``backpressure``
+      one free line, and beats past the FIFO are lost.            reserved a line and granted two write slots; beats
+                                                                  arrive at a fixed latency; time-outs pause while a
+                                                                  port waits for a grant.
+R8    The enable flop on the ungated tap breaks skew     serious  The enable flop is a balanced leaf beside its gate.    enable slack at every regional gate and
+      and the port-register check.                                                                                       skew per partition, from the routed layout
+R9    ``req_ready`` depends on the request's mask in     serious  ``req_ready`` is a register output of a two-entry      sign-off timing of ``req_ready``; bench
+      the same cycle.                                             skid buffer.                                           runs ``latency`` and ``random``
+R10   The request ID lived only in the intake macros,    minor    The ID is kept in per-entry registers.                 bench run ``latency``
+      delaying responses past five cycles.                                                                               (``ack_to_complete_cycles``)
+R11   The 2-bit generation wraps after a few short       minor    Requests without an entry take none; reissued and      bench run ``reissue``; protocol model
+      lives of one entry, so a late ack matches a new             error-completed entries are held off the free list
+      request.                                                    for one further time-out period.
+R12   A 4-bit Gray count of twelve states changes three  minor    Twelve codes that change one bit at every step, the    bench runs ``random`` (unrelated clock
+      bits at its wrap.                                           wrap included, decoded to binary before comparison.    phases); sign-off crossings check
+R13   The port budgets did not say what they count       minor    Port delays count from the mean clock arrival at the   sign-off ``sdc`` and ``slack`` checks
+      from.                                                       block's registers at each corner.
+===== ================================================== ======== ====================================================== ==========================================
+
+Second review
+-------------
+
+===== ================================================== ======== ====================================================== ==========================================
+ID    Failing case                                       Severity Fix                                                    Covered by
+===== ================================================== ======== ====================================================== ==========================================
+S1    A reissued snoop waits in a congested link while   serious  Each port's generation for an entry advances at every  bench run ``reissue``; protocol model
+      the original ack completes the request; the copy            reissue, and owed bits clear only on acks of the
+      then takes the line from a core that has since              newest attempt. Cores answer in order, so the request
+      written it, and the data is discarded as stale.             completes only after every copy has been answered.
+                                                                  Data from any attempt of the live request is kept.
+S2    Granted write slots pass unused because the data   serious  The grant is asked only when the ack flit and both     bench run ``backpressure`` (gaps in
+      flits have not yet crossed the receive FIFO.                data flits are in the FIFO.                            ``rx_valid``, slow link clock)
+S3    Owner data is discarded as stale when its own ack  serious  The line's acceptance is decided once at its ack flit  bench runs ``latency`` and ``reissue``;
+      completes the request and advances the                      and carried with the beats.                            protocol model
+      generation.
+S4    A link reset asserts asynchronously into core      serious  A link reset reaches the core domain through a         bench run ``reset_link``; sign-off
+      logic of a port whose neighbours keep running.              synchronizer of both edges; the core side stops        crossings check
+                                                                  reading before it can see any link-side change, and
+                                                                  no lone reset moves a pointer that the other side
+                                                                  reads.
+S5    The fabric cannot recover the divided clock's      serious  The divided clock is forwarded on ``axi_clk`` in       bench run ``config``; sign-off timing of
+      phase from ``axi_phase``.                                   place of ``axi_phase``; the AXI4-Lite delays count     ``axi_`` ports
+                                                                  from its edges.
+S6    A link reset of an idle port leaves the gated      serious  Core and link resets in progress or just released     bench run ``reset_link`` (idle port,
+      core-side pointer stale, and old snoops are sent            wake the partition's gate through ungated flops, and   gate closed)
+      again.                                                      a lone reset moves no pointer.
+===== ================================================== ======== ====================================================== ==========================================

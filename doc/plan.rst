@@ -1,0 +1,280 @@
+Helenium-SBC design specification
+==================================
+
+Helenium-SBC is the snoop broadcast and response combine unit of a home die
+that joins four 64-core compute dies over 16-lane die-to-die links. Each home
+die carries four instances, one per address quadrant. A snoop request arrives
+with a 32-bit cluster mask, eight clusters of eight cores for each die. The
+block allocates an outstanding entry, sends one 64-bit core snoop to every
+core of each flagged cluster over that die's link, collects the acks in a
+scoreboard per port, forwards owner data as soon as it arrives and returns
+one response per request.
+
+The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). It
+is a top level ``helenium`` with four hardened copies ``u_port0`` to
+``u_port3`` of one link-port partition ``helenium_port``. Ports, formats,
+registers and the rules that a testbench checks are given in the interface
+document (doc/interface.rst); this document gives the architecture, its
+budgets and the floorplan and clocking that follow from them.
+
+Hierarchy
+---------
+
+========== ================= ========= ============================================
+Level      Module            Instances Contents
+========== ================= ========= ============================================
+top        ``helenium``      1         request intake, four scoreboards, combiner,
+                                       forwarded-data buffer, AXI4-Lite registers,
+                                       clock divider, two regional gates, reset
+                                       synchronizers, 14 SRAM macros
+partition  ``helenium_port`` 4         snoop expander, transmit and receive FIFOs,
+                                       response unpacker, entry time-outs, link
+                                       clock mux, one regional gate
+========== ================= ========= ============================================
+
+The sizing parameter is ``ENTRIES``, the number of outstanding entries. It is
+accepted from 64 to 128 and is set after the first synthesis to bring the
+placed total nearest to the planned 114,000 cells (24,000 for each partition
+and 18,000 of the top's own). The macro count does not depend on it.
+
+Data flow
+---------
+
+Request intake
+~~~~~~~~~~~~~~
+
+Requests enter a two-entry skid buffer whose ready output is a register, so
+``req_ready`` never depends on ``req_data`` in the same cycle. A request
+leaves the skid buffer when a free entry exists and every targeted port can
+take one snoop command and one scoreboard allocation write. Entries come
+from a free list kept in first-in, first-out order. The line address and type
+are written into the two intake macros (entry bit 0 selects the macro) for
+later reissue. The request ID, the per-port generations, the pending-port
+bits, the data bits and the response fields are kept in per-entry registers.
+Requests with type 0 or an all-zero mask take no entry and are answered from
+a short queue of their own.
+
+Snoop issue
+~~~~~~~~~~~
+
+For each die with a non-zero mask byte the top sends a snoop command to that
+port with the entry, the port's generation for the entry, the type, the
+address and the core mask, and writes the owed core mask into that port's
+scoreboard. The partition queues the command and expands it into core
+snoops, four to a 256-bit flit and two flits for each flagged cluster.
+
+Acks and completion
+~~~~~~~~~~~~~~~~~~~
+
+The partition unpacks each ack flit and passes it to its scoreboard in the
+top. The scoreboard performs a one-cycle read-modify-write of the owed mask
+with a same-entry bypass, so acks of one entry on consecutive cycles see each
+other. An ack whose generation is not the current one for the entry on that
+port, or whose cores owe nothing, is dropped and counted. A port's pending
+bit clears only on the update that turns its owed mask from non-zero to
+zero. When the last pending bit of an entry clears, the combiner queues the
+completion, and every port's generation for the entry advances, so no later
+ack can match it.
+
+Owner data
+~~~~~~~~~~
+
+A data-carrying ack flit is followed by its two data flits in the receive
+FIFO. The partition asks for a data grant only when all three flits are in
+its FIFO, and the top grants only with a free line of the forwarded-data
+buffer reserved for that port. The three flits then leave the FIFO on three
+consecutive edges and reach the buffer's write port at a fixed latency, with
+retiming registers carrying valid and tags beside the data, so nothing
+between the FIFO and the buffer stalls and no beat can be lost. Whether the
+line is kept is decided once, when its ack flit is checked against the entry,
+and the decision travels with the beats. A later change of the entry's
+generation, for example because that same ack completed the request, does
+not affect them.
+
+This split follows the reference document "At-Speed Interconnect Test and
+Diagnosis of External Memories on a System", section 3: paths of fixed
+latency are tracked by retiming registers that carry valid and tags beside
+the data, and paths of variable latency are held in FIFOs behind a time-out
+counter.
+
+Time-out and reissue
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition times every entry that has snoops on its port. On expiry it
+asks the top to reissue. The top advances that port's generation for the
+entry, reads the address from the intake macro and the owed mask from the
+scoreboard, and sends a reissue command that snoops only the cores that
+still owe an ack. Cores answer in order and links keep order, so the ack of
+the newest attempt is the last from each core. Owed bits are cleared only by
+acks of the newest attempt. The request therefore completes only after every
+copy of its snoops has been answered, and no copy can act on a core after
+completion. Data is taken from any attempt of the live request, once. After
+the configured number of reissues the request completes with status 1.
+
+Entry release
+~~~~~~~~~~~~~
+
+An entry returns to the free list when its response has been sent and its
+accepted line, if any, has been written into the buffer. An entry that was
+reissued, or completed with status 1 or 2, is held for two further time-out
+ticks first, so that duplicates of its snoops drain before the entry is
+reused.
+
+Memories
+--------
+
+===================== ====================== ===== ==========================================
+Use                   Macro                  Count Organization
+===================== ====================== ===== ==========================================
+intake                ``fakeregfile_64x64``  2     address and type, entry bit 0 selects the
+                                                   macro, 49 of 64 bits used
+scoreboard            ``fakeregfile_64x64``  8     owed core mask, one pair for each port,
+                                                   entry bit 0 selects the macro
+forwarded-data buffer ``fakeregfile_128x64`` 4     64 lines of two 256-bit rows, one 64-bit
+                                                   slice for each macro
+===================== ====================== ===== ==========================================
+
+Each macro has one read port and one write port with a registered read. Its
+Liberty view is typical only, so its timing carries a 10% derate and every
+figure that rests on it is an estimate.
+
+Scoreboard write load
+~~~~~~~~~~~~~~~~~~~~~
+
+At one request every two cycles on every die, each port's scoreboard takes
+one allocation write every two cycles and at least one ack write-back for
+each ack flit. With ``f`` ack flits for each entry, one write port would carry
+``(1 + f) / 2`` writes a cycle, which exceeds one for every ``f`` above 1.
+Banking the two macros of a port by entry bit 0 gives two write ports. Ack
+write-backs have priority, and allocation writes wait in a two-entry buffer
+per port for a cycle of their bank that no write-back uses. Every read is
+compared with that buffer and with the write-back in flight.
+
+Latency
+-------
+
+The three latency limits of the requirements count core clock edges after
+the event, without contention.
+
+=============================================== ===== =========================
+Path                                            Limit Stages
+=============================================== ===== =========================
+request taken to its first flit written into a  7     skid register, allocate and
+transmit FIFO                                         split, command register,
+                                                      expand, FIFO write
+owner data leaving a receive FIFO to the west   7     receive register, partition
+data output                                           output, mid-height register,
+                                                      buffer write, buffer read,
+                                                      output register
+last ack leaving a receive FIFO to the response 5     receive register and unpack,
+at the west output                                    partition output, scoreboard
+                                                      read, write-back and port
+                                                      done, response register
+=============================================== ===== =========================
+
+The third path has no spare edge. The partition's ack output therefore drives
+the scoreboard macro's read address directly, with no retiming register.
+
+Throughput
+----------
+
+The intake takes one request per cycle and each port sends one flit per link
+cycle. A request with one cluster on every die needs two flits on every port,
+so the block sustains one such request every two cycles.
+
+The transmit and receive FIFOs hold six entries. A slot written at edge ``W``
+is seen by the reading side two edges later through the pointer
+synchronizer, is read at the next edge, and the read pointer reaches the
+writing side two to three edges after that. A slot is therefore free again
+five or six cycles after it was written, and six entries carry one flit per
+cycle. The pointers count through twelve states in a Gray code that changes
+one bit at every step, the wrap included, and are decoded to binary before
+the full and empty comparisons.
+
+Clocks, resets and modes
+------------------------
+
+============================ ================================ ============= ===========
+Clock                        Source                           ``func``      ``shift``
+============================ ================================ ============= ===========
+``clk``                      west pin                         1.000 ns      10.0 ns
+``cfg_clk``                  divide-by-two register, defined  2.000 ns,     replaced by
+                             on the clock buffer after it     synchronous   ``clk``
+``p0_lnk_clk`` to            east pins, one per partition     1.000 ns,     replaced by
+``p3_lnk_clk``                                                asynchronous  ``clk``
+============================ ================================ ============= ===========
+
+Inside the partition the clocks are ``clk`` and ``lnk_clk``. The modes are
+``func`` and ``shift``. In ``shift``, ``scan_mode`` selects ``clk`` at every
+clock mux and ``scan_en`` holds every regional gate open.
+
+The divided clock is forwarded on ``axi_clk``. The AXI4-Lite port delays
+count from the same ``cfg_clk`` edges, so the fabric samples and launches on
+edges that it receives, with no phase to recover.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Each partition has one regional gate at its clock tap, and the top has two:
+one for the intake, scoreboards and combiner, and one for the data buffer
+and the response output. At least 85% of core flops sit behind a gate. Every
+enable is re-registered by a flop placed beside its gate and clocked from an
+ungated leaf that is balanced with the gated leaves. The gate's clock arrives
+at tap latency, before the leaves, so only the short hop from that flop to
+the gate pays for the early capture. The logic in front of the flop predicts
+activity one cycle ahead. A partition's enable is computed in the top and
+crosses the boundary into that flop as an ordinary leaf-to-leaf path. Terms
+that must wake a gate come from ungated flops: a non-empty receive FIFO, a
+pending command or reissue request, and a core or link reset in progress or
+just released, so that a reset is always applied with the clock running.
+
+Resets
+~~~~~~
+
+Every reset is asserted asynchronously at its pin and released through a
+two-flop synchronizer in the domain that it resets. Where a reset reaches a
+domain that keeps running, as a link reset reaches the core logic of the
+other ports, both its edges are synchronized, so no running flop sees an
+asynchronous assertion. The synchronizers are the only flops with an
+asynchronous reset, and they are kept out of the scan chains. What a reset
+of each domain alone does is given in the interface document.
+
+A lone reset of one side of a FIFO never moves a pointer that the other side
+still reads. The side in reset stops, and the reading side flushes by moving
+its read pointer up to the synchronized write pointer. Pointers return to
+their first code only while both sides are in reset, as at power-up.
+
+Clock tree
+~~~~~~~~~~
+
+The core trunk runs from the west pin to a buffer at the middle of the strip
+and splits as a balanced binary trunk to the four partition taps, which sit
+at the middle of each partition's west edge. The targets are 600 ps from pin
+to flop, 100 ps of skew over the block, 80 ps within a partition and 25 ps
+between the partition taps. Link trees start at each partition's east edge
+and are held to 350 ps of latency and 80 ps of skew.
+
+Floorplan
+---------
+
+The four partitions are stacked along the east edge, ``u_port0`` at the top,
+with channels of 12 um. Each is near-square at 58% utilization. The top's
+logic and macros fill a strip on the west. Each partition's two scoreboard
+macros stand at its height in the strip's east column with their pins facing
+west, and the intake and data-buffer macros stand in the west column at
+mid-height with their pins facing east. The logic sits between the columns.
+The 256-bit data buses from the partitions run vertically on M5 and M7 to
+the buffer, with a retiming register at mid-height on every port so that all
+ports have the same latency. Requests and responses are on the west edge,
+links on the east edge at their partition, and AXI4-Lite on the north edge.
+
+Power and layers
+----------------
+
+Partitions route M1 to M5 and carry their grid up to M5, where the top
+connects from M6. The top routes signals up to M7, and M8 and M9 carry only
+power. The static drop of 3% per rail is shared as 1.0% in a partition and
+2.0% in the top, since the drops of the two levels add. The top is fed at
+bumps over the block, taken at a 50 um pitch for each rail. Each 64x64 macro
+is counted at 1.5 mW and each 128x64 macro at 2.0 mW. Cells are LVT, with
+SLVT on at most 25% of cells.
