@@ -1,0 +1,202 @@
+module helenium_cfg_regs #(
+  parameter int ENTRIES = 128
+) (
+  input  logic        clk,
+  input  logic        cfg_clk,
+  input  logic        rst_core,
+  input  logic        rst_cfg,
+
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [7:0]  axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [7:0]  axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  input  logic [3:0]  count_drop,
+  input  logic [3:0]  count_reissue,
+  input  logic        count_error,
+  input  logic [7:0]  entries_in_use,
+  input  logic [3:0]  lnk_rst,
+
+  output logic        cfg_gating,
+  output logic [15:0] cfg_timeout,
+  output logic [1:0]  cfg_retry
+);
+
+  localparam logic [5:0] CTRL     = 6'h00;
+  localparam logic [5:0] TIMEOUT  = 6'h01;
+  localparam logic [5:0] RETRY    = 6'h02;
+  localparam logic [5:0] STATUS   = 6'h03;
+  localparam logic [5:0] DROPS0   = 6'h04;
+  localparam logic [5:0] DROPS1   = 6'h05;
+  localparam logic [5:0] DROPS2   = 6'h06;
+  localparam logic [5:0] DROPS3   = 6'h07;
+  localparam logic [5:0] REISSUES = 6'h08;
+  localparam logic [5:0] ERRORS   = 6'h09;
+  localparam logic [5:0] ID       = 6'h0A;
+
+  localparam logic [7:0]  ENTRIES_LOW = 8'(ENTRIES % 256);
+  localparam logic [31:0] ID_VALUE    = 32'h4853_4243;
+
+  logic        write_ready;
+  logic        write_take;
+  logic [5:0]  write_word;
+  logic        read_ready;
+  logic        read_take;
+  logic [5:0]  read_word;
+  logic [31:0] read_value;
+
+  logic        gating;
+  logic [15:0] timeout;
+  logic [1:0]  retry;
+
+  logic [3:0]  drop_pulse;
+  logic [3:0]  reissue_pulse;
+  logic        error_pulse;
+  logic [2:0]  reissue_count;
+  logic [31:0] drops [4];
+  logic [31:0] reissues;
+  logic [31:0] errors;
+
+  // write channel
+  // Ready rises for one cycle only after both address and data are seen valid,
+  // so an address is never taken without its data.
+  assign write_take = write_ready & axi_awvalid & axi_wvalid;
+  assign write_word = axi_awaddr[7:2];
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst_cfg) begin
+      write_ready <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~axi_bvalid;
+      if (write_take) begin
+        axi_bvalid <= 1'b1;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Ready is also cleared as soon as the reset asserts, because the reset
+  // arrives asynchronously and the flop would hold ready for one more edge.
+  assign axi_awready = write_ready & ~rst_cfg;
+  assign axi_wready = write_ready & ~rst_cfg;
+  assign axi_bresp = 2'b00;
+
+  // settings
+  always_ff @(posedge cfg_clk) begin
+    if (rst_cfg) begin
+      gating <= 1'b1;
+      timeout <= 16'h0100;
+      retry <= 2'd2;
+    end else if (write_take) begin
+      if (write_word == CTRL && axi_wstrb[0]) begin
+        gating <= axi_wdata[0];
+      end
+      if (write_word == TIMEOUT && axi_wstrb[0]) begin
+        timeout[7:0] <= axi_wdata[7:0];
+      end
+      if (write_word == TIMEOUT && axi_wstrb[1]) begin
+        timeout[15:8] <= axi_wdata[15:8];
+      end
+      if (write_word == RETRY && axi_wstrb[0]) begin
+        retry <= axi_wdata[1:0];
+      end
+    end
+  end
+
+  // Raw values go out, because every user applies the floor of 16 on TIMEOUT
+  // and reads a RETRY of 3 as 2 itself.
+  assign cfg_gating = gating;
+  assign cfg_timeout = timeout;
+  assign cfg_retry = retry;
+
+  // event counters
+  always_comb begin
+    reissue_count = 3'd0;
+    for (int port = 0; port < 4; port++) begin
+      reissue_count = reissue_count + 3'(reissue_pulse[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      drop_pulse <= 4'b0;
+      reissue_pulse <= 4'b0;
+      error_pulse <= 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        drops[port] <= 32'd0;
+      end
+      reissues <= 32'd0;
+      errors <= 32'd0;
+    end else begin
+      drop_pulse <= count_drop;
+      reissue_pulse <= count_reissue;
+      error_pulse <= count_error;
+      for (int port = 0; port < 4; port++) begin
+        drops[port] <= drops[port] + 32'(drop_pulse[port]);
+      end
+      reissues <= reissues + 32'(reissue_count);
+      errors <= errors + 32'(error_pulse);
+    end
+  end
+
+  // read channel
+  assign read_take = read_ready & axi_arvalid;
+  assign read_word = axi_araddr[7:2];
+
+  // clk-domain values are read directly, as cfg_clk edges fall on clk edges
+  always_comb begin
+    case (read_word)
+      CTRL:     read_value = {31'd0, gating};
+      TIMEOUT:  read_value = {16'd0, timeout};
+      RETRY:    read_value = {30'd0, retry};
+      STATUS:   read_value = {12'd0, lnk_rst, ENTRIES_LOW, entries_in_use};
+      DROPS0:   read_value = drops[0];
+      DROPS1:   read_value = drops[1];
+      DROPS2:   read_value = drops[2];
+      DROPS3:   read_value = drops[3];
+      REISSUES: read_value = reissues;
+      ERRORS:   read_value = errors;
+      ID:       read_value = ID_VALUE;
+      default:  read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst_cfg) begin
+      read_ready <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      read_ready <= ~read_ready & axi_arvalid & ~axi_rvalid;
+      if (read_take) begin
+        axi_rvalid <= 1'b1;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (read_take) begin
+      axi_rdata <= read_value;
+    end
+  end
+
+  assign axi_arready = read_ready & ~rst_cfg;
+  assign axi_rresp = 2'b00;
+
+endmodule
