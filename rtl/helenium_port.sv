@@ -85,8 +85,9 @@ module helenium_port #(
   logic              receive_busy;
   logic              timeout_busy;
 
-  // chains are stitched in the layout
-  assign scan_out = scan_in;
+  // the chains are stitched in the layout; a feed-through here would leave
+  // a port-to-port path that the layout never keeps
+  assign scan_out = '0;
 
   // clocks
   helenium_clock_mux u_link_clock_mux (
