@@ -1,0 +1,42 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan_mode is high in shift, so every clock mux passes clk and clk is the only clock
+set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en is high in shift and holds every regional gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the register files have a typical view only
+set register_files [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+set_timing_derate -early -cell_check 1.10 $register_files
+set_timing_derate -late -cell_check 1.10 $register_files
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" axi_*]
+
+source /opt/signoff/sdc.tcl
+
+# clk: every port
+set core [at_mean_arrival clk]
+set shift_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_mode scan_en}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}$core -max 2000 $shift_inputs
+set_input_delay {*}$core -min 0 $shift_inputs
+set_output_delay {*}$core -max 2000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
