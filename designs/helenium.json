@@ -1,6 +1,7 @@
 {
   "top": "helenium",
   "files": [
+    "rtl/helenium_pkg.sv",
     "rtl/helenium.sv",
     "rtl/helenium_acceptance.sv",
     "rtl/helenium_cfg_regs.sv",

@@ -1,6 +1,7 @@
 {
   "top": "helenium_port",
   "files": [
+    "rtl/helenium_pkg.sv",
     "rtl/helenium_port.sv",
     "rtl/helenium_port_command_queue.sv",
     "rtl/helenium_port_core_control.sv",

@@ -1,5 +1,5 @@
 module helenium_port #(
-  parameter int ENTRIES = 128
+  parameter int ENTRIES = helenium_pkg::ENTRIES
 ) (
   input  logic         clk,
   input  logic         rst_n,
