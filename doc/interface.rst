@@ -12,7 +12,7 @@ partition ``helenium_port``, with the rules that a testbench checks.
 All single-bit controls are active high unless the name ends in ``_n``.
 Transfers on valid/ready ports take place on a rising edge of the port's
 clock at which both are high. ``ENTRIES`` is the number of outstanding
-entries (64 to 128, default 128).
+entries (64 to 128), set to 96 in the package ``helenium_pkg``.
 
 Top-level ports
 ---------------
@@ -106,7 +106,7 @@ Cluster ``c`` of die ``d`` holds cores ``8c`` to ``8c+7`` of that die, so
 mask bit ``8d+c`` flags those eight cores.
 
 Core snoop, four to a transmit flit, slot ``s`` in bits ``64s+63`` to
-``64s``:
+``64s``. An empty slot is sent as all zeros.
 
 ======== ====== ============================================================
 Bits     Field  Meaning
@@ -146,8 +146,8 @@ Bits     Field     Meaning
 8:7      status    0: complete, 1: time-out error, 2: port reset,
                    3: rejected (type 0)
 9        data      a data line for this ID is sent on ``rsp_dat_``
-15:10    owner     core that forwarded the line, when ``data`` is 1
-17:16    die       die of that core, when ``data`` is 1
+15:10    owner     core that forwarded the line, 0 when ``data`` is 0
+17:16    die       die of that core, 0 when ``data`` is 0
 21:18    shared    bit ``d``: an accepted ack of die ``d`` had state 1
 23:22    reissues  reissue commands sent for the request, saturating at 3
 63:24    (none)    zero
@@ -163,7 +163,8 @@ edge of ``clk``. ``req_ready`` is a register output and never depends on
 A request with type 0 takes no entry and gets a response with status 3. A
 request with an all-zero mask takes no entry and gets a response with status
 0. Both keep their order with each other but are free in order against
-responses of requests that take an entry.
+responses of requests that take an entry. When both kinds of response wait,
+they are sent alternately.
 
 Any other request takes an entry from a free list kept in first-in,
 first-out order. For each die ``d`` with a non-zero mask byte, port ``d``
@@ -179,7 +180,7 @@ Acks
 Each port keeps for every entry the mask of cores that still owe an ack (the
 owed mask) and a 2-bit generation. An ack flit is applied to its entry on
 its port when its generation equals the port's current generation for that
-entry. It then clears the owed bits of the acking cores. An ack flit whose
+entry and the entry is live. It then clears the owed bits of the acking cores. An ack flit whose
 generation differs, or whose cores owe nothing, changes no owed bit and is
 counted in ``DROPS``\ N. A port has answered when its owed mask turns from
 non-zero to zero. When every port of the entry has answered, the response
@@ -188,7 +189,10 @@ so no later ack can match it.
 
 Acks of one port are applied in their arrival order. Acks for the same entry
 on two ports in the same cycle are applied in the same cycle, and the
-response is issued once.
+response is issued once. Completions of one cycle are queued in port order,
+0 to 3, followed by completions caused by an error or a link reset. An ack
+that is checked in the cycle in which its entry completes, or in which its
+port's generation advances for a reissue, is dropped.
 
 Time-out and reissue
 ~~~~~~~~~~~~~~~~~~~~
@@ -199,14 +203,19 @@ second tick after its snoops or its last reissue were queued, so between
 ``TIMEOUT`` and twice ``TIMEOUT`` cycles later. Ticks of a port pause while
 its receive side waits for a data grant.
 
-On expiry the port asks for a reissue. If the entry has had fewer than
+On expiry the port asks for a reissue. A request for an entry that owes
+nothing on that port is dropped. If the entry has had fewer than
 ``RETRY`` reissues on that port, the block advances the port's generation
 for the entry and sends a core snoop to each core that still owes an ack,
-carrying the new generation. Acks of earlier attempts are then dropped and
+carrying the new generation. The owed cores are read when the command is
+sent, one cycle later if an ack of that entry is being written. Reissue
+commands take priority over new requests on their port. Acks of earlier attempts are then dropped and
 counted, because cores answer snoops in the order received and the link
 keeps order, so the ack of the newest attempt comes last. If the limit is
 reached, the request completes with status 1, every owed mask of the entry
-is cleared and its generation advances on every port.
+is cleared, its generation advances on every port and every port's time-out
+for it is stopped. Status 1 takes precedence over status 2 and over a
+completion in the same cycle.
 
 Owner data
 ~~~~~~~~~~
@@ -223,7 +232,9 @@ and the request has received no line yet. The decision is taken once, when
 the ack flit is checked, and holds even if the request completes before the
 beats are written. An accepted line is sent on ``rsp_dat_`` as two beats with
 the request's ID, ``rsp_dat_last`` on the second, as soon as beat credits
-allow, and whether or not the request has completed. A line that is not
+allow, and whether or not the request has completed. Lines leave in the
+order of their grants. When two ports deliver data-carrying acks for one
+entry in the same cycle, the lowest port's line is kept. A line that is not
 accepted is discarded. A request sends at most one line. The ack part of a
 data-carrying ack flit follows the rules for acks.
 
@@ -233,7 +244,8 @@ Entry release
 An entry returns to the free list when its response has been issued and its
 line, if accepted, has been written into the buffer. An entry that was
 reissued, or completed with status 1 or 2, returns only after one further
-time-out period (two ticks), so that late copies of its snoops drain first.
+time-out period (two ticks, counted after the response and the line), so
+that late copies of its snoops drain first.
 
 Order between responses and data
 --------------------------------
@@ -266,7 +278,8 @@ Credits
 Both west outputs use credits. After a core reset the block holds no credit
 of either kind. A cycle with ``rsp_credit`` high adds one response credit,
 and one with ``rsp_dat_credit`` high adds one beat credit. Each response uses
-one response credit and each beat one beat credit. The home agent must not
+one response credit and each beat one beat credit. A beat credit can be used from
+the second cycle after the one in which it arrives. The home agent must not
 hold more than 64 of either outstanding. With no beat credit, lines wait in
 the buffer, and once the buffer is full the data grants stop and data ack
 flits wait in the receive FIFOs.
@@ -276,7 +289,11 @@ Clocks and resets
 
 ``cfg_clk`` is ``clk`` divided by two on the block, synchronous to it. It is
 forwarded on ``axi_clk``, and the AXI4-Lite port delays count from the same
-edges. Link clocks are asynchronous to ``clk`` and to each other.
+edges. The divider is held by the core reset, so ``cfg_clk`` and ``axi_clk``
+stay low during a core reset, and ``cfg_clk`` rises at the first ``clk`` edge
+after the core reset is released and at every second edge after that. An
+AXI4-Lite transfer in progress pauses during a core reset. Link clocks are
+asynchronous to ``clk`` and to each other.
 
 ========================== ===================================================
 Reset                      What a reset of this domain alone does
@@ -304,8 +321,8 @@ has been asserted while the core was out of reset. The adapter answers a high
 ``pN_rx_rst_req`` by resetting the link; if it resets the link while the
 core is still in reset, the request stays high and it resets again.
 
-During a link reset of port N, requests that target die N wait at the
-intake, because port N takes no snoop command. Requests that owe acks on
+During a link reset of port N, and until no entry is pending on port N
+after it, requests that target die N wait at the intake. Requests that owe acks on
 port N are completed with status 2 as soon as their other ports have
 answered, and they keep any line already accepted.
 
@@ -344,9 +361,11 @@ flit one edge later, which gives the 6.
 Configuration registers
 -----------------------
 
-32-bit AXI4-Lite, byte addresses, one read and one write outstanding. A write
-is taken when the address and data channels are both valid; ``axi_wstrb``
-selects bytes. Writes to read-only or unused addresses are ignored, and
+32-bit AXI4-Lite, byte addresses (bits 1:0 are ignored), one read and one
+write outstanding. A write is taken when the address and data channels are
+both valid, with ready one cycle later; ``axi_wstrb`` selects bytes. Every
+register reads back what was written, including TIMEOUT values below 16 and
+RETRY value 3. Writes to read-only or unused addresses are ignored, and
 reads of unused addresses return 0. Every response is OKAY.
 
 ======= ========== ==== ====================================================
@@ -357,8 +376,8 @@ Address Name       Type Fields, defaults
                         values below 16 act as 16
 0x08    RETRY      RW   bits 1:0: reissue limit for each port, 0 to 2 (2);
                         3 acts as 2
-0x0C    STATUS     RO   bits 7:0 entries in use, bits 15:8 ``ENTRIES`` mod
-                        256, bits 19:16 ports in link reset
+0x0C    STATUS     RO   bits 7:0 entries in use, bits 15:8 ``ENTRIES``,
+                        bits 19:16 ports in link reset
 0x10    DROPS0     RO   acks dropped on port 0, 32 bits, wrapping
 0x14    DROPS1     RO   acks dropped on port 1
 0x18    DROPS2     RO   acks dropped on port 2
@@ -368,8 +387,8 @@ Address Name       Type Fields, defaults
 0x28    ID         RO   0x48534243
 ======= ========== ==== ====================================================
 
-The counters are cleared by a core reset. With 128 entries, STATUS bits 15:8
-read 0x80.
+The counters are cleared by a core reset. With 96 entries, STATUS bits 15:8
+read 0x60.
 
 Partition ports
 ---------------
@@ -444,9 +463,12 @@ next edges. ``ack_*`` show the ack flit one edge after it leaves and
 that samples ``dat_gnt`` and stays low for at least two cycles after it. The
 top grants at most once every two cycles over all ports.
 
-A reissue request stays valid until taken. Its time-out then stops until a
-reissue command for that entry arrives on ``snp_``, which restarts it. An
-``rty_clr`` stops it for good. The top ignores a reissue request for an entry
+A reissue request stays valid until taken and is never withdrawn. When
+several entries expire, the lowest is asked first. The time-out of a taken
+request stops until a command for that entry arrives on ``snp_``, which
+restarts it and clears any expiry not yet asked. An ``rty_clr`` stops it for
+good; a command and an ``rty_clr`` for one entry in the same cycle restart
+it. The top ignores a reissue request for an entry
 that owes nothing on the port.
 
 During a link reset ``ack_lnk_rst`` is high, ``snp_ready`` and ``dat_req``
