@@ -1,0 +1,177 @@
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+
+# cell libraries at the slow corner: LVT, SLVT, then the macros
+VT_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+VT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+
+# DFFHQx4 has no scan twin, and clock gates and scan flops come only from the rtl or the scan swap
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_INPUTS := tools/synth.tcl tools/flow.mk
+SYNTH_SETTINGS := THREADS=$(THREADS)
+LAYOUT_INPUTS := tools/flow.mk
+LAYOUT_SETTINGS := THREADS=$(THREADS)
+EQCHECK_INPUTS := tools/flow.mk
+
+PORT_RESULTS = $(PORT_DIR)/results/asap7/helenium_port/base
+TOP_RESULTS = $(TOP_DIR)/results/asap7/helenium/base
+PORT_VIEWS = $(PORT_DIR)/helenium_port.lef $(PORT_DIR)/helenium_port.lib
+
+# synthesis
+# $(1) level, $(2) rtl, $(3) sdc, $(4) black boxes, $(5) further libraries
+define synthesize
+	rm -rf $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/synth_reports
+	mkdir -p $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/synth_reports
+	THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) \
+	SYNTH_FILES="$(2)" \
+	SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" \
+	SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_LIBS="$(VT_LIBS) $(MACRO_LIBS) $(5)" \
+	SYNTH_LEFS="$(VT_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(3) \
+	SYNTH_STAGES=$(BUILD)/$(1)/synth_stages \
+	SYNTH_REPORTS=$(BUILD)/$(1)/synth_reports \
+	SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(BUILD)/$(1)/synth.log
+endef
+
+.PHONY: do-synth-port do-synth-top
+do-synth-port:
+	$(call synthesize,helenium_port,$(PORT_RTL),$(PORT_SDC),,)
+
+do-synth-top:
+	$(call synthesize,helenium,$(TOP_RTL),$(TOP_SDC),helenium_port,$(PORT_DIR)/helenium_port.lib)
+
+# layout: the stock flow on the team's placer-router, fed with the synthesized netlist
+# $(1) level, $(2) sdc, $(3) flow targets
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	  OPENROAD_EXE=$(LAYPNR) \
+	  NUM_CORES=$(THREADS) \
+	  SDC_FILE=$(CURDIR)/$(2) \
+	  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
+	  PORT_VIEW_DIR=$(CURDIR)/$(PORT_DIR) \
+	  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+	  $(3)
+endef
+
+# $(1) odb, $(2) def, $(3) verilog
+define export_layout
+	ODB_FILE=$(1) DEF_FILE=$(2) VERILOG_FILE=$(3) $(LAYPNR) -no_init -no_splash -exit flow/export.tcl
+endef
+
+# $(1) level, $(2) results folder, $(3) sdc
+define floorplan
+	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
+	mkdir -p $(2)
+	cp $(BUILD)/$(1)/synth.v $(2)/1_2_yosys.v
+	cp $(3) $(2)/1_2_yosys.sdc
+	$(call orfs,$(1),$(3),do-1_synth do-floorplan)
+	$(call export_layout,$(2)/2_floorplan.odb,$(BUILD)/$(1)/floorplan.def,)
+	cp $(2)/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb
+endef
+
+# $(1) level, $(2) results folder, $(3) sdc, $(4) further libraries
+define place
+	rm -f $(2)/3_* $(BUILD)/$(1)/placed.*
+	$(call orfs,$(1),$(3),do-place)
+	$(call export_layout,$(2)/3_place.odb,$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/placed.v)
+	cp $(2)/3_place.odb $(BUILD)/$(1)/placed.odb
+	ODB_FILE=$(2)/3_place.odb SDC_FILE=$(3) LIB_FILES="$(VT_LIBS) $(MACRO_LIBS) $(4)" REPORT_DIR=$(BUILD)/$(1)/place_reports \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit tools/hooks/place_report.tcl 2>&1 | tee $(BUILD)/$(1)/place_report.log
+endef
+
+# every mode's constraints, each in a session of its own
+# $(1) level, $(2) sdc files, $(3) further libraries
+define check_placed
+	rm -f $(BUILD)/$(1)/check.log
+	status=0; \
+	for sdc in $(2); do \
+	  ODB_FILE=$(BUILD)/$(1)/placed.odb SDC_FILE=$$sdc REPORT_DIR=$(BUILD)/$(1)/check_reports \
+	  LIB_FILES="$(VT_LIBS) $(MACRO_LIBS) $(3)" \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/check_placed.tcl 2>&1 | tee -a $(BUILD)/$(1)/check.log \
+	  || status=1; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: do-floorplan-port do-place-port do-check-port do-floorplan-top do-place-top do-check-top
+do-floorplan-port:
+	$(call floorplan,helenium_port,$(PORT_RESULTS),$(PORT_SDC))
+
+do-place-port:
+	$(call place,helenium_port,$(PORT_RESULTS),$(PORT_SDC))
+	$(call orfs,helenium_port,$(PORT_SDC),do-generate_abstract ABSTRACT_SOURCE=3_place)
+	cp $(PORT_RESULTS)/helenium_port.lef $(PORT_DIR)/helenium_port.lef
+	cp $(PORT_RESULTS)/helenium_port_typ.lib $(PORT_DIR)/helenium_port.lib
+
+do-check-port:
+	$(call check_placed,helenium_port,$(PORT_SDC) $(wildcard $(PORT_SHIFT_SDC)),)
+
+do-floorplan-top:
+	$(call floorplan,helenium,$(TOP_RESULTS),$(TOP_SDC))
+
+do-place-top:
+	$(call place,helenium,$(TOP_RESULTS),$(TOP_SDC),$(PORT_DIR)/helenium_port.lib)
+
+do-check-top:
+	$(call check_placed,helenium,$(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)),$(PORT_DIR)/helenium_port.lib)
+
+# equivalence of the placed partition with its rtl, in four states
+# eqcheck refuses links and inputs in its own folder, so it runs in the real
+# folder with the inputs one level below. Where the reference holds values
+# that the rtl leaves open (x, undriven nets, full or parallel cases), they
+# may take any value in the netlist; otherwise every x must agree.
+EQ_DIR = $(realpath $(PORT_DIR))/eqcheck
+
+.PHONY: do-eqcheck-port
+do-eqcheck-port:
+	rm -rf $(PORT_DIR)/eqcheck
+	mkdir -p $(PORT_DIR)/eqcheck/in
+	cp -r $(PORT_DIR)/synth_stages $(EQ_DIR)/in/stages
+	cp $(PORT_DIR)/placed.v $(EQ_DIR)/in/net.v
+	$(GATESYN) ref --top helenium_port -G ENTRIES=$(ENTRIES) -I rtl \
+	  $(foreach lib,$(VT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(PORT_RTL)
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	  golden_x=dont_care; \
+	else \
+	  golden_x=free; \
+	fi; \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: helenium_port" \
+	  "verilog_design2_top: helenium_port" \
+	  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(VT_LIBS) $(MACRO_LIBS)))']" \
+	  "mode: replace" \
+	  "golden_x: $$golden_x" \
+	  "coarse_cells: true" \
+	  "clock: [clk, lnk_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {rst_n: 0, lnk_rst_n: 0}" \
+	  "reset_cycles: 8" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
