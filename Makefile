@@ -1,0 +1,77 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci-flow
+
+BUILD ?= build
+THREADS ?= 6
+ENTRIES ?= 96
+
+PORT_DIR := $(BUILD)/helenium_port
+TOP_DIR := $(BUILD)/helenium
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+PORT_RTL ?= $(call design_files,designs/helenium_port.json)
+TOP_RTL ?= $(call design_files,designs/helenium.json)
+PORT_SDC ?= constraints/helenium_port.func.sdc
+PORT_SHIFT_SDC ?= constraints/helenium_port.shift.sdc
+TOP_SDC ?= constraints/helenium.func.sdc
+TOP_SHIFT_SDC ?= constraints/helenium.shift.sdc
+
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/*.mk))
+PORT_FLOW := flow/helenium_port/config.mk $(wildcard flow/helenium_port/*.tcl) $(FLOW_SCRIPTS)
+TOP_FLOW := flow/helenium/config.mk $(wildcard flow/helenium/*.tcl) $(FLOW_SCRIPTS)
+
+include tools/flow.mk
+
+# A stage runs again only when the content of its inputs or its settings
+# differ from those of its last successful run.
+# $(1) sum file, $(2) input files, $(3) settings, $(4) target that does the work
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$({ sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  $(MAKE) --no-print-directory $(4); \
+	  echo "$$sum" > $(1); \
+	fi
+endef
+
+.PHONY: synth-port floorplan-port place-port check-port eqcheck-port
+.PHONY: synth-top floorplan-top place-top check-top ci-flow model
+
+# partition
+synth-port:
+	$(call stage,$(PORT_DIR)/synth.sum,$(PORT_RTL) $(PORT_SDC) $(SYNTH_INPUTS),ENTRIES=$(ENTRIES) $(SYNTH_SETTINGS),do-synth-port)
+
+floorplan-port: synth-port
+	$(call stage,$(PORT_DIR)/floorplan.sum,$(PORT_DIR)/synth.v $(PORT_SDC) $(PORT_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-floorplan-port)
+
+place-port: floorplan-port
+	$(call stage,$(PORT_DIR)/place.sum,$(PORT_DIR)/floorplan.def $(PORT_SDC) $(PORT_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-place-port)
+
+check-port: place-port
+	$(call stage,$(PORT_DIR)/check.sum,$(PORT_DIR)/placed.def $(PORT_SDC) $(wildcard $(PORT_SHIFT_SDC)) flow/check_placed.tcl $(LAYOUT_INPUTS),,do-check-port)
+
+eqcheck-port: place-port
+	$(call stage,$(PORT_DIR)/eqcheck.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQCHECK_INPUTS),ENTRIES=$(ENTRIES),do-eqcheck-port)
+
+# top, with the partition as a hardened block, whose timing synthesis takes
+# from the partition's abstract
+synth-top: place-port
+	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),ENTRIES=$(ENTRIES) $(SYNTH_SETTINGS),do-synth-top)
+
+floorplan-top: synth-top
+	$(call stage,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/synth.v $(TOP_SDC) $(PORT_VIEWS) $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-floorplan-top)
+
+place-top: floorplan-top
+	$(call stage,$(TOP_DIR)/place.sum,$(TOP_DIR)/floorplan.def $(TOP_SDC) $(PORT_VIEWS) $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-place-top)
+
+check-top: place-top
+	$(call stage,$(TOP_DIR)/check.sum,$(TOP_DIR)/placed.def $(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)) $(PORT_VIEWS) flow/check_placed.tcl $(LAYOUT_INPUTS),,do-check-top)
+
+ci-flow: synth-port place-port check-port eqcheck-port
+
+model:
+	$(MAKE) -C model

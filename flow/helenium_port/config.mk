@@ -1,0 +1,22 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = helenium_port
+export DESIGN_NICKNAME = helenium_port
+
+# floorplan: near-square core at 58% of the cell area after the scan swap
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/helenium_port/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/helenium_port/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/helenium_port/pins.tcl
+
+# routing layers, with the grid up to M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.66

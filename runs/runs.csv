@@ -1,0 +1,15 @@
+run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflow,drc,note
+1,helenium_port,128,detailed placement,19696,3102,0.61,-0.237,-1.019,,0.099,,first placement; scan_in to scan_out feedthrough at 600+600 ps
+2,helenium_port,128,detailed placement,21033,3119,0.61,-0.099,-1.379,,0.100,,scan outputs tied low; cfg_timeout compare worst
+3,helenium,128,detailed placement,87595,36326,0.75,-0.181,-180.277,,0.098,,first top placement; every port buffered
+4,helenium,128,detailed placement,,,,-0.217,-114.567,,0.098,,buffers on partition-only ports removed; see top-port-buffers.rst
+5,helenium,128,detailed placement,89132,36472,0.75,-0.239,-18.984,,0.099,,placer repair on; rebuffer chains
+6,helenium,128,detailed placement,76188,34921,0.72,-0.601,-342.982,,0.100,,placer repair off and no repair after; see placement-repair.rst
+7,helenium,128,detailed placement,88042,36391,0.75,-0.565,-72.587,,0.100,,placer repair on; 40-buffer chains on data-buffer selects
+8,helenium_port,128,detailed placement,20823,3117,0.61,-0.004,-0.004,0.032,0.100,,repair after placement
+8,helenium,128,detailed placement,80877,36437,0.75,0.000,0.000,-0.004,0.099,,repair after placement; see placement-repair.rst
+9,helenium,64,detailed placement,,,,,,,,,detailed placement failed: rows under 30 um dropped beside a narrow strip
+10,helenium_port,64,detailed placement,19292,2928,0.61,0.000,0.000,,0.099,,sizing trial; see entries-sizing.rst
+10,helenium,64,detailed placement,51152,31035,0.71,0.000,0.000,,0.100,,sizing trial; strip sized by its band of logic
+11,helenium_port,96,detailed placement,20285,3034,0.60,0.045,0.000,0.035,0.099,,ENTRIES from the RTL; see placed-timing.rst
+11,helenium,96,detailed placement,66273,34144,0.71,0.051,0.000,0.012,0.099,,ENTRIES from the RTL; see placed-timing.rst
