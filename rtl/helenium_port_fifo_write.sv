@@ -41,8 +41,10 @@ module helenium_port_fifo_write #(
   assign level = (write_binary >= read_binary) ? write_binary - read_binary : write_binary + 4'd12 - read_binary;
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      storage[slot] <= data;
+    for (int index = 0; index < 6; index++) begin
+      if (write && (slot == 3'(index))) begin
+        storage[index] <= data;
+      end
     end
   end
 

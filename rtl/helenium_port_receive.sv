@@ -40,7 +40,16 @@ module helenium_port_receive (
   logic [255:0] out_flit;
 
   // head of the receive FIFO
-  assign head_has_data = storage[slot][9];
+  // slots 6 and 7 never occur; the selects below read nothing for them, so
+  // no read leaves the array
+  always_comb begin
+    head_has_data = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      if (slot == 3'(index)) begin
+        head_has_data = storage[index][9];
+      end
+    end
+  end
   assign accept = !core_reset && !link_reset && !dat_req && !grace && !beat_first && !beat_second && (level != 4'd0);
   assign read_ack = accept && !head_has_data;
   assign request = accept && head_has_data && (level >= 4'd3);
@@ -95,7 +104,14 @@ module helenium_port_receive (
   // the slot is read on the edge after it was released. the link side cannot
   // refill it before the read pointer has crossed back, at least three link
   // edges later.
-  assign out_flit = storage[out_slot];
+  always_comb begin
+    out_flit = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (out_slot == 3'(index)) begin
+        out_flit = storage[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -27,9 +27,21 @@ module helenium_port_transmit (
     end
   end
 
+  // slots 6 and 7 never occur and read nothing, so no read leaves the array
+  logic [255:0] slot_data;
+
+  always_comb begin
+    slot_data = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (slot == 3'(index)) begin
+        slot_data = storage[index];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      tx_data <= storage[slot];
+      tx_data <= slot_data;
     end
   end
 
