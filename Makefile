@@ -4,7 +4,6 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 6
-ENTRIES ?= 96
 
 PORT_DIR := $(BUILD)/helenium_port
 TOP_DIR := $(BUILD)/helenium
@@ -43,7 +42,7 @@ endef
 
 # partition
 synth-port:
-	$(call stage,$(PORT_DIR)/synth.sum,$(PORT_RTL) $(PORT_SDC) $(SYNTH_INPUTS),ENTRIES=$(ENTRIES) $(SYNTH_SETTINGS),do-synth-port)
+	$(call stage,$(PORT_DIR)/synth.sum,$(PORT_RTL) $(PORT_SDC) $(SYNTH_INPUTS),$(SYNTH_SETTINGS),do-synth-port)
 
 floorplan-port: synth-port
 	$(call stage,$(PORT_DIR)/floorplan.sum,$(PORT_DIR)/synth.v $(PORT_SDC) $(PORT_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-floorplan-port)
@@ -55,12 +54,12 @@ check-port: place-port
 	$(call stage,$(PORT_DIR)/check.sum,$(PORT_DIR)/placed.def $(PORT_SDC) $(wildcard $(PORT_SHIFT_SDC)) flow/check_placed.tcl $(LAYOUT_INPUTS),,do-check-port)
 
 eqcheck-port: place-port
-	$(call stage,$(PORT_DIR)/eqcheck.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQCHECK_INPUTS),ENTRIES=$(ENTRIES),do-eqcheck-port)
+	$(call stage,$(PORT_DIR)/eqcheck.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQCHECK_INPUTS),,do-eqcheck-port)
 
 # top, with the partition as a hardened block, whose timing synthesis takes
 # from the partition's abstract
 synth-top: place-port
-	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),ENTRIES=$(ENTRIES) $(SYNTH_SETTINGS),do-synth-top)
+	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-top)
 
 floorplan-top: synth-top
 	$(call stage,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/synth.v $(TOP_SDC) $(PORT_VIEWS) $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-floorplan-top)
@@ -75,3 +74,26 @@ ci-flow: synth-port place-port check-port eqcheck-port
 
 model:
 	$(MAKE) -C model
+
+# continuous integration: make ci, about 15 to 20 minutes
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-signoff ci-early check-floorplan
+
+ci: ci-signoff ci-flow ci-early check-floorplan
+
+# design and bench of both levels; mutants join once the bench passes
+ci-signoff:
+	signoff run signoff/helenium_port.toml --only lock,design,bench --out $(CI_DIR)/helenium_port
+	signoff run signoff/helenium.toml --only lock,design,bench --out $(CI_DIR)/helenium
+
+# constraints against the placed partition and the synthesized top
+ci-early: place-port synth-top
+	signoff run signoff/helenium_port.toml --early $(PORT_DIR)/placed.def --out $(CI_DIR)/helenium_port.early
+	signoff run signoff/helenium.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/helenium.early
+
+# floorplan and scan targets of the placed partition, and the check's own bad inputs
+check-floorplan: place-port
+	FLOORPLAN_DEF=$(PORT_DIR)/placed.def FLOORPLAN_CONFIG=flow/helenium_port/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	tests/check_floorplan.sh $(PORT_DIR)/placed.def flow/helenium_port/config.mk

@@ -83,6 +83,13 @@ foreach port {0 1 2 3} {
 # asynchronous resets
 # rst_n, cfg_rst_n and the link resets assert at any time and reach only reset
 # synchronizers, so their flight is bounded to one period instead of being timed to an edge
+# each is launched on the clock of the domain it resets, so that synchronizer
+# data pins are constrained endpoints; the bound then replaces the check
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports cfg_rst_n]
+foreach port {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival p${port}_lnk_clk] 0 [get_ports p${port}_lnk_rst_n]
+}
 set reset_inputs [get_ports {rst_n cfg_rst_n p*_lnk_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -71,7 +71,11 @@ set_output_delay {*}$link -min 0 $link_scan_output
 
 # asynchronous resets
 # rst_n and lnk_rst_n assert at any time and reach only reset synchronizers,
-# so their flight is bounded to one period instead of being timed to an edge
+# so their flight is bounded to one period instead of being timed to an edge.
+# each is launched on its own domain's clock, so that the synchronizer data
+# pins they feed are constrained endpoints; the bound then replaces the check
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$link 0 [get_ports lnk_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n lnk_rst_n}]
 set_false_path -hold -from [get_ports {rst_n lnk_rst_n}]
 

@@ -12,7 +12,7 @@ partition ``helenium_port``, with the rules that a testbench checks.
 All single-bit controls are active high unless the name ends in ``_n``.
 Transfers on valid/ready ports take place on a rising edge of the port's
 clock at which both are high. ``ENTRIES`` is the number of outstanding
-entries (64 to 128), set to 96 in the package ``helenium_pkg``.
+entries (64 to 128), set to 64 in the package ``helenium_pkg``.
 
 Top-level ports
 ---------------
@@ -387,8 +387,8 @@ Address Name       Type Fields, defaults
 0x28    ID         RO   0x48534243
 ======= ========== ==== ====================================================
 
-The counters are cleared by a core reset. With 96 entries, STATUS bits 15:8
-read 0x60.
+The counters are cleared by a core reset. With 64 entries, STATUS bits 15:8
+read 0x40.
 
 Partition ports
 ---------------
