@@ -146,9 +146,15 @@ one allocation write every two cycles and at least one ack write-back for
 each ack flit. With ``f`` ack flits for each entry, one write port would carry
 ``(1 + f) / 2`` writes a cycle, which exceeds one for every ``f`` above 1.
 Banking the two macros of a port by entry bit 0 gives two write ports. Ack
-write-backs have priority, and allocation writes wait in a two-entry buffer
-per port for a cycle of their bank that no write-back uses. Every read is
-compared with that buffer and with the write-back in flight.
+write-backs have priority, because acks are never stalled, and allocation
+writes wait in a buffer per port for a cycle of their bank that no ack uses.
+Every read is compared with that buffer and with the write-back in flight.
+
+The buffer holds four allocations. With two, the workload's all-die phase
+(half of its requests answered in two ack flits for each cluster) reached
+470 requests per 1,000 cycles, because ack bursts held one bank for several
+cycles and a full buffer on any port stops the intake for all ports. With
+four it reaches 500, and the limit is then the transmit link itself.
 
 Latency
 -------

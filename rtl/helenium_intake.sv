@@ -81,7 +81,12 @@ module helenium_intake (
     incoming.no_entry = incoming.reject || req_data[127:96] == 32'd0;
   end
 
+  logic ready_held;
+
   // skid buffer, free-running clock
+  // the registered ready is cut by the reset, which the synchronizer asserts
+  // at once, so no request is taken at the first edge of a core reset
+  assign req_ready = ready_held && !rst;
   assign push = req_valid && req_ready;
   assign head = slot[0];
   assign count_next = count + 2'(push) - 2'(pop);
@@ -89,10 +94,10 @@ module helenium_intake (
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
-      req_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       count <= count_next;
-      req_ready <= count_next != 2'd2;
+      ready_held <= count_next != 2'd2;
     end
   end
 

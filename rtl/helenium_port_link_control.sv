@@ -18,6 +18,7 @@ module helenium_port_link_control (
   logic       both_reset;
   logic [2:0] both_history;
   logic       room;
+  logic       rx_ready_held;
 
   helenium_reset_sync u_link_reset_sync (
     .clk        (clk),
@@ -57,11 +58,14 @@ module helenium_port_link_control (
   end
 
   // receive admission
-  assign rx_write = rx_valid && rx_ready && run;
+  // the registered ready is cut by the synchronizers' outputs, which fall as
+  // soon as a reset is asserted, so no flit is taken at the first edge of a reset
+  assign rx_ready = rx_ready_held && run;
+  assign rx_write = rx_valid && rx_ready;
   assign room = rx_write ? (rx_level < 4'd5) : (rx_level < 4'd6);
 
   always_ff @(posedge clk) begin
-    rx_ready <= run && !rx_rst_req && room;
+    rx_ready_held <= run && !rx_rst_req && room;
   end
 
 endmodule

@@ -11,19 +11,23 @@ module helenium_port_transmit (
 );
 
   logic load;
+  logic tx_valid_held;
 
-  assign load = run && (level != 4'd0) && (!tx_valid || tx_ready);
+  // the held valid is cut by the synchronizers' outputs, which fall as soon as
+  // a reset is asserted, so no flit leaves at the first edge of a reset
+  assign tx_valid = tx_valid_held && run;
+  assign load = run && (level != 4'd0) && (!tx_valid_held || tx_ready);
 
   // flush one step per edge
   assign advance = load || (!run && (level != 4'd0));
 
   always_ff @(posedge clk) begin
     if (!run) begin
-      tx_valid <= 1'b0;
+      tx_valid_held <= 1'b0;
     end else if (load) begin
-      tx_valid <= 1'b1;
+      tx_valid_held <= 1'b1;
     end else if (tx_ready) begin
-      tx_valid <= 1'b0;
+      tx_valid_held <= 1'b0;
     end
   end
 

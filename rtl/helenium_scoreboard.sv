@@ -67,13 +67,17 @@ module helenium_scoreboard (
   output logic        busy
 );
 
+  // four allocation slots absorb the bursts of ack write-backs that hold a
+  // bank while one request every two cycles allocates on every port
+  localparam int SLOTS = 4;
+
   // check stage
   logic        read_ack;
   logic        read_reissue;
   logic        ends_now;
   logic        reissued_now;
   logic        received_now;
-  logic [1:0]  alloc_hit;
+  logic [SLOTS-1:0] alloc_hit;
 
   logic        check_valid;
   logic        check_was_live;
@@ -84,6 +88,7 @@ module helenium_scoreboard (
   logic        hit_write;
   logic        hit_alloc;
   logic [7:0]  hit_clusters;
+  logic [7:0]  lookup_clusters;
 
   // update stage
   logic [63:0] read_data [2];
@@ -96,15 +101,17 @@ module helenium_scoreboard (
   logic [63:0] write_copy;
 
   // allocation buffer
-  logic [1:0]  slot_valid;
-  logic [6:0]  slot_entry [2];
-  logic [7:0]  slot_clusters [2];
-  logic [1:0]  slot_write;
-  logic [1:0]  slot_merged;
-  logic [1:0]  bank_busy;
-  logic [1:0]  bank_alloc;
-  logic        bank_slot [2];
-  logic        push_slot;
+  logic [SLOTS-1:0] slot_valid;
+  logic [6:0]       slot_entry [SLOTS];
+  logic [7:0]       slot_clusters [SLOTS];
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] slot_merged;
+  logic [1:0]       bank_busy;
+  logic [1:0]       bank_alloc;
+  logic             bank_slot [SLOTS];
+  logic [SLOTS-1:0] push_select;
+  logic [6:0]       bank_alloc_entry [2];
+  logic [7:0]       bank_alloc_clusters [2];
 
   function automatic logic [63:0] expand(input logic [7:0] clusters);
     logic [63:0] cores;
@@ -134,8 +141,16 @@ module helenium_scoreboard (
 
   assign reissued_now = issue_valid && issue_entry == lookup_index;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_alloc_hit
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_alloc_hit
     assign alloc_hit[slot] = slot_valid[slot] && slot_entry[slot] == lookup_index;
+  end
+
+  // an entry is allocated once a life, so at most one slot can hit
+  always_comb begin
+    lookup_clusters = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      lookup_clusters = lookup_clusters | (alloc_hit[slot] ? slot_clusters[slot] : 8'd0);
+    end
   end
 
   // The check registers and the macros run on the free-running clock, because
@@ -168,7 +183,7 @@ module helenium_scoreboard (
     check_retries <= lookup_retries;
     hit_write <= write_valid && check_entry == lookup_index;
     hit_alloc <= |alloc_hit;
-    hit_clusters <= alloc_hit[1] ? slot_clusters[1] : slot_clusters[0];
+    hit_clusters <= lookup_clusters;
   end
 
   // generation checks, on registered lookups
@@ -219,23 +234,49 @@ module helenium_scoreboard (
   assign bank_busy[1] = check_valid && check_entry[0];
 
   // a slot merged into an ack write-back is dropped
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     assign bank_slot[slot] = slot_entry[slot][0];
     assign slot_merged[slot] = slot_valid[slot] && write_valid && slot_entry[slot] == check_entry;
   end
 
-  assign slot_write[0] = slot_valid[0] && !bank_busy[bank_slot[0]];
-  assign slot_write[1] = slot_valid[1] && !bank_busy[bank_slot[1]] && !(slot_write[0] && bank_slot[0] == bank_slot[1]);
+  // each free bank writes its lowest waiting slot
+  always_comb begin
+    bank_alloc = 2'b00;
+    slot_write = '0;
+    bank_alloc_entry[0] = slot_entry[0];
+    bank_alloc_entry[1] = slot_entry[0];
+    bank_alloc_clusters[0] = slot_clusters[0];
+    bank_alloc_clusters[1] = slot_clusters[0];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (slot_valid[slot] && bank_slot[slot] == 1'(bank) && !bank_busy[bank] && !bank_alloc[bank]) begin
+          bank_alloc[bank] = 1'b1;
+          slot_write[slot] = 1'b1;
+          bank_alloc_entry[bank] = slot_entry[slot];
+          bank_alloc_clusters[bank] = slot_clusters[slot];
+        end
+      end
+    end
+  end
+
+  // push into the lowest free slot
+  always_comb begin
+    push_select = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        push_select = SLOTS'(1) << slot;
+      end
+    end
+  end
 
   assign alloc_room = !(&slot_valid);
-  assign push_slot = slot_valid[0];
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      slot_valid <= 2'b00;
+      slot_valid <= '0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (alloc_push && push_slot == 1'(slot)) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (alloc_push && push_select[slot]) begin
           slot_valid[slot] <= 1'b1;
         end else if (slot_write[slot] || slot_merged[slot]) begin
           slot_valid[slot] <= 1'b0;
@@ -245,8 +286,8 @@ module helenium_scoreboard (
   end
 
   always_ff @(posedge clk_core) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (alloc_push && push_slot == 1'(slot)) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (alloc_push && push_select[slot]) begin
         slot_entry[slot] <= alloc_entry;
         slot_clusters[slot] <= alloc_clusters;
       end
@@ -259,19 +300,14 @@ module helenium_scoreboard (
     logic [5:0]  write_address;
     logic [63:0] write_data;
 
-    assign bank_alloc[bank] = (slot_write[0] && bank_slot[0] == 1'(bank)) || (slot_write[1] && bank_slot[1] == 1'(bank));
-
     always_comb begin
       write_enable = (bank_busy[bank] && write_valid) || bank_alloc[bank];
       if (bank_busy[bank]) begin
         write_address = check_entry[6:1];
         write_data = remaining;
-      end else if (slot_write[0] && bank_slot[0] == 1'(bank)) begin
-        write_address = slot_entry[0][6:1];
-        write_data = expand(slot_clusters[0]);
       end else begin
-        write_address = slot_entry[1][6:1];
-        write_data = expand(slot_clusters[1]);
+        write_address = bank_alloc_entry[bank][6:1];
+        write_data = expand(bank_alloc_clusters[bank]);
       end
     end
 
