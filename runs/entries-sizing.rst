@@ -29,8 +29,12 @@ register also brings two inverters, since the kit's plain flop stores the
 complement of its input and each register keeps its polarity for sign-off.
 
 By the placed total, 64 entries come nearest to 114,000 cells, 14,000 over
-it. By the synthesized total, 96 entries come nearest, at 118,400. The RTL
-now sets 96, and the layouts in the other records use that value.
+it; by the synthesized total, 96 entries would. The specification counts
+placed cells, so the RTL sets 64. At 64 the block still sustains the
+workload's rates, once the scoreboard's allocation buffer holds four writes
+(see the specification's section on the scoreboard write load), because the
+workload's round trip is well under 64 cycles. Records made before that
+change say which value they used.
 
 ==================== ============== ================ ================
 ENTRIES              Partition die  Top die          Top aspect
