@@ -39,6 +39,8 @@ endef
 
 .PHONY: synth-port floorplan-port place-port check-port eqcheck-port
 .PHONY: synth-top floorplan-top place-top check-top ci-flow model
+.PHONY: cts-port grt-port route-port finish-port views-port
+.PHONY: cts-top grt-top route-top finish-top
 
 # partition
 synth-port:
@@ -56,6 +58,21 @@ check-port: place-port
 eqcheck-port: place-port
 	$(call stage,$(PORT_DIR)/eqcheck.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQCHECK_INPUTS),,do-eqcheck-port)
 
+cts-port: place-port
+	$(call stage,$(PORT_DIR)/cts.sum,$(PORT_DIR)/placed.def $(PORT_SDC) $(PORT_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-cts-port)
+
+grt-port: cts-port
+	$(call stage,$(PORT_DIR)/grt.sum,$(PORT_DIR)/cts.odb $(PORT_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-grt-port)
+
+route-port: grt-port
+	$(call stage,$(PORT_DIR)/route.sum,$(PORT_DIR)/grt.odb $(PORT_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-route-port)
+
+finish-port: route-port
+	$(call stage,$(PORT_DIR)/finish.sum,$(PORT_DIR)/routed.odb $(PORT_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-port)
+
+views-port: finish-port
+	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) flow/write_views.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-views-port)
+
 # top, with the partition as a hardened block, whose timing synthesis takes
 # from the partition's abstract
 synth-top: place-port
@@ -70,6 +87,37 @@ place-top: floorplan-top
 check-top: place-top
 	$(call stage,$(TOP_DIR)/check.sum,$(TOP_DIR)/placed.def $(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)) $(PORT_VIEWS) flow/check_placed.tcl $(LAYOUT_INPUTS),,do-check-top)
 
+cts-top: place-top
+	$(call stage,$(TOP_DIR)/cts.sum,$(TOP_DIR)/placed.def $(TOP_SDC) $(PORT_VIEWS) $(TOP_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-cts-top)
+
+grt-top: cts-top
+	$(call stage,$(TOP_DIR)/grt.sum,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-grt-top)
+
+route-top: grt-top
+	$(call stage,$(TOP_DIR)/route.sum,$(TOP_DIR)/grt.odb $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-route-top)
+
+# the partition's routed GDS is merged into the top's
+finish-top: route-top views-port
+	$(call stage,$(TOP_DIR)/finish.sum,$(TOP_DIR)/routed.odb $(PORT_DIR)/final.gds $(TOP_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-top)
+
+# scan shift through every chain of the routed netlists, and once through a
+# partition netlist with one chain cut, which must fail
+.PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-cut
+scan-shift: scan-shift-port scan-shift-top scan-shift-cut
+
+scan-shift-port: finish-port
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium_port $(PORT_DIR)/final.v
+
+scan-shift-top: finish-top
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium $(TOP_DIR)/final.v $(PORT_DIR)/final.v
+
+scan-shift-cut: finish-port
+	mkdir -p $(BUILD)/scan_shift
+	sed -f tests/cases/scan_chain_cut.sed $(PORT_DIR)/final.v > $(BUILD)/scan_shift/cut.v
+	if SCAN_NAME=cut SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium_port $(BUILD)/scan_shift/cut.v; then \
+	  echo "scan shift passed on a cut chain"; exit 1; \
+	fi
+
 ci-flow: synth-port place-port check-port eqcheck-port
 
 model:
@@ -82,10 +130,10 @@ CI_DIR := $(BUILD)/ci
 
 ci: ci-signoff ci-flow ci-early check-floorplan
 
-# design and bench of both levels; mutants join once the bench passes
+# design, bench and mutants of both levels
 ci-signoff:
-	signoff run signoff/helenium_port.toml --only lock,design,bench --out $(CI_DIR)/helenium_port
-	signoff run signoff/helenium.toml --only lock,design,bench --out $(CI_DIR)/helenium
+	signoff run signoff/helenium_port.toml --only lock,design,bench,mutants --out $(CI_DIR)/helenium_port
+	signoff run signoff/helenium.toml --only lock,design,bench,mutants --out $(CI_DIR)/helenium
 
 # constraints against the placed partition and the synthesized top
 ci-early: place-port synth-top
