@@ -215,7 +215,10 @@ keeps order, so the ack of the newest attempt comes last. If the limit is
 reached, the request completes with status 1, every owed mask of the entry
 is cleared, its generation advances on every port and every port's time-out
 for it is stopped. Status 1 takes precedence over status 2 and over a
-completion in the same cycle.
+completion in the same cycle. Note that after a response with status 1 or 2,
+a copy of that request's snoops can still reach a core for up to three
+time-out periods and make it give up its line; the home agent must not rely
+on a line granted in that window.
 
 Owner data
 ~~~~~~~~~~
@@ -243,9 +246,12 @@ Entry release
 
 An entry returns to the free list when its response has been issued and its
 line, if accepted, has been written into the buffer. An entry that was
-reissued, or completed with status 1 or 2, returns only after one further
-time-out period (two ticks, counted after the response and the line), so
-that late copies of its snoops drain first.
+reissued, or completed with status 1 or 2, may still have a copy of a snoop
+in a die. It returns only from the third tick of the top's own time-out
+count after its last snoop command on any port (its allocation or its last
+reissue), so that an old answer cannot match a later life of the entry once
+the 2-bit generation has wrapped. This holds when every ack reaches the block
+within twice ``TIMEOUT`` cycles of its snoop, or never.
 
 Order between responses and data
 --------------------------------
@@ -263,6 +269,12 @@ a response and the line of the same ID      order free; ``data`` in the
                                             response says whether a line comes
 an ack and the allocation write of one      the allocation write is applied
 scoreboard word in the same cycle           first, the ack then sees it
+an ack of a word whose allocation still     the write-back carries the
+waits in the allocation buffer              allocated word less the acking
+                                            cores, and the waiting write is
+                                            dropped
+an allocation still waiting when its entry  the waiting write is dropped
+ends with status 1 or 2
 two acks of one entry on one port in        applied one after the other, the
 consecutive cycles                          second sees the first's result
 two ports finishing one entry in one cycle  one response
@@ -397,55 +409,55 @@ Partition ports
 run on ``clk``; its east ports are the top's ``pN_`` ports without the
 prefix.
 
-============== ===== ===== ===================================================
-Port           Dir   Width Description
-============== ===== ===== ===================================================
-``clk``        in    1     core clock
-``rst_n``      in    1     core reset pin, asynchronous assertion
-``gate_en``    in    1     the top's enable for this partition's clock gate,
-                           meant for the next cycle
-``snp_valid``  in    1     snoop command valid
-``snp_ready``  out   1     the command queue takes a command this cycle
-``snp_reissue`` in   1     0: new request, 1: reissue
-``snp_entry``  in    7     entry
-``snp_gen``    in    2     generation to put in the core snoops
-``snp_type``   in    3     snoop type
-``snp_addr``   in    46    line address
-``snp_cores``  in    64    cores to snoop
-``ack_valid``  out   1     an ack flit was read out this cycle
-``ack_entry``  out   7     its entry
-``ack_gen``    out   2     its generation
-``ack_cores``  out   64    its acking cores
-``ack_owner``  out   6     its owner core
-``ack_state``  out   2     its line state
-``ack_data``   out   1     two data beats follow on ``dat_``
-``ack_lnk_rst`` out  1     the link is in reset, in the core domain
-``dat_req``    out   1     a data-carrying ack flit and both data flits are
-                           in the receive FIFO
-``dat_gnt``    in    1     the top has reserved a line for this port
-``dat_valid``  out   1     data beat valid
-``dat_last``   out   1     marks the second beat
-``dat_data``   out   256   data beat
-``rty_valid``  out   1     an entry's time-out has expired
-``rty_ready``  in    1     the top takes the reissue request
-``rty_entry``  out   7     its entry
-``rty_clr``    in    1     stop the time-out of ``rty_clr_entry``
-``rty_clr_entry`` in 7     entry whose owed mask on this port became empty
-``cfg_timeout`` in   16    tick period, static
-``scan_en``    in    1     scan shift enable
-``scan_mode``  in    1     scan mode
-``scan_in``    in    2     scan chain inputs, core and link domain
-``scan_out``   out   2     scan chain outputs
-``lnk_clk``    in    1     link clock
-``lnk_rst_n``  in    1     link reset pin
-``tx_valid``   out   1
-``tx_ready``   in    1
-``tx_data``    out   256
-``rx_valid``   in    1
-``rx_ready``   out   1
-``rx_data``    in    256
-``rx_rst_req`` out   1
-============== ===== ===== ===================================================
+================== ===== ===== ===================================================
+Port               Dir   Width Description
+================== ===== ===== ===================================================
+``clk``            in    1     core clock
+``rst_n``          in    1     core reset pin, asynchronous assertion
+``gate_en``        in    1     the top's enable for this partition's clock gate,
+                               meant for the next cycle
+``snp_valid``      in    1     snoop command valid
+``snp_ready``      out   1     the command queue takes a command this cycle
+``snp_reissue``    in    1     0: new request, 1: reissue
+``snp_entry``      in    7     entry
+``snp_gen``        in    2     generation to put in the core snoops
+``snp_type``       in    3     snoop type
+``snp_addr``       in    46    line address
+``snp_cores``      in    64    cores to snoop
+``ack_valid``      out   1     an ack flit was read out this cycle
+``ack_entry``      out   7     its entry
+``ack_gen``        out   2     its generation
+``ack_cores``      out   64    its acking cores
+``ack_owner``      out   6     its owner core
+``ack_state``      out   2     its line state
+``ack_data``       out   1     two data beats follow on ``dat_``
+``ack_lnk_rst``    out   1     the link is in reset, in the core domain
+``dat_req``        out   1     a data-carrying ack flit and both data flits are
+                               in the receive FIFO
+``dat_gnt``        in    1     the top has reserved a line for this port
+``dat_valid``      out   1     data beat valid
+``dat_last``       out   1     marks the second beat
+``dat_data``       out   256   data beat
+``rty_valid``      out   1     an entry's time-out has expired
+``rty_ready``      in    1     the top takes the reissue request
+``rty_entry``      out   7     its entry
+``rty_clr``        in    1     stop the time-out of ``rty_clr_entry``
+``rty_clr_entry``  in    7     entry whose owed mask on this port became empty
+``cfg_timeout``    in    16    tick period, static
+``scan_en``        in    1     scan shift enable
+``scan_mode``      in    1     scan mode
+``scan_in``        in    2     scan chain inputs, core and link domain
+``scan_out``       out   2     scan chain outputs
+``lnk_clk``        in    1     link clock
+``lnk_rst_n``      in    1     link reset pin
+``tx_valid``       out   1
+``tx_ready``       in    1
+``tx_data``        out   256
+``rx_valid``       in    1
+``rx_ready``       out   1
+``rx_data``        in    256
+``rx_rst_req``     out   1
+================== ===== ===== ===================================================
 
 Every partition output on the west edge is driven by a register, so the top
 can time it as a leaf-to-leaf path. ``snp_ready`` high in a cycle guarantees

@@ -116,9 +116,13 @@ Entry release
 
 An entry returns to the free list when its response has been sent and its
 accepted line, if any, has been written into the buffer. An entry that was
-reissued, or completed with status 1 or 2, is held for two further time-out
-ticks first, so that duplicates of its snoops drain before the entry is
-reused.
+reissued, or completed with status 1 or 2, is held until the third time-out
+tick after its last snoop command, so that every copy of its snoops has been
+answered before the entry is reused. The protocol model showed that a hold
+counted from the response is too short: a link reset completes a request at
+once while a copy is still in the die, and three short requests on other
+ports then wrap the 2-bit generation, so the old answer clears a bit of a
+new request.
 
 Memories
 --------

@@ -38,8 +38,8 @@ module helenium_entry (
   logic [3:0] pending_next;
   logic       error_now;
   logic       link_now;
-  logic       hold_needed;
-  logic [1:0] hold;
+  logic       needs_hold;
+  logic [1:0] age;
   logic       response_wait;
   logic       data_pending;
   logic [5:0] owner_next;
@@ -52,9 +52,13 @@ module helenium_entry (
 
   assign error_now = slow && slow_error && live;
   assign link_now = slow && !slow_error && |(pending & slow_mask);
-  assign hold_needed = |retries || error_now || link_now || (status != 2'd0);
+  // A reissued or failed entry may still have a snoop copy in a die. It is
+  // released only from the third tick after its last snoop command on any
+  // port, by when every copy has been answered or dropped, so that an old
+  // answer cannot match a later life after the generation wraps.
+  assign needs_hold = |retries || (status != 2'd0);
 
-  assign release_ready = busy && !live && !response_wait && !data_pending && (hold == 2'd0);
+  assign release_ready = busy && !live && !response_wait && !data_pending && (!needs_hold || age == 2'd3);
 
   always_comb begin
     owner_next = 6'd0;
@@ -97,7 +101,7 @@ module helenium_entry (
       received <= 1'b0;
       data_pending <= 1'b0;
       shared <= 4'd0;
-      hold <= 2'd0;
+      age <= 2'd0;
       response_wait <= 1'b0;
     end else begin
       for (int port = 0; port < 4; port++) begin
@@ -129,12 +133,11 @@ module helenium_entry (
         response_wait <= 1'b0;
       end
 
-      // Reissued and failed entries sit out two ticks after their response
-      // and line, so that late copies of their snoops drain first.
-      if (complete) begin
-        hold <= hold_needed ? 2'd2 : 2'd0;
-      end else if (tick && busy && !live && !response_wait && !data_pending && (hold != 2'd0)) begin
-        hold <= hold - 2'd1;
+      // ticks since the last snoop command
+      if (|issue) begin
+        age <= 2'd0;
+      end else if (tick && (age != 2'd3)) begin
+        age <= age + 2'd1;
       end
     end
   end

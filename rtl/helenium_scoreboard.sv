@@ -106,6 +106,7 @@ module helenium_scoreboard (
   logic [7:0]       slot_clusters [SLOTS];
   logic [SLOTS-1:0] slot_write;
   logic [SLOTS-1:0] slot_merged;
+  logic [SLOTS-1:0] slot_ended;
   logic [1:0]       bank_busy;
   logic [1:0]       bank_alloc;
   logic             bank_slot [SLOTS];
@@ -233,10 +234,19 @@ module helenium_scoreboard (
   assign bank_busy[0] = check_valid && !check_entry[0];
   assign bank_busy[1] = check_valid && check_entry[0];
 
-  // a slot merged into an ack write-back is dropped
+  // a slot merged into an ack write-back is dropped, and so is a slot whose
+  // entry ends by error or link reset before its bank was free, so that it
+  // can never overwrite a later life of the entry
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     assign bank_slot[slot] = slot_entry[slot][0];
     assign slot_merged[slot] = slot_valid[slot] && write_valid && slot_entry[slot] == check_entry;
+
+    always_comb begin
+      slot_ended[slot] = 1'b0;
+      for (int source = 0; source < 5; source++) begin
+        slot_ended[slot] = slot_ended[slot] | (ending_valid[source] && ending_entry[7*source +: 7] == slot_entry[slot]);
+      end
+    end
   end
 
   // each free bank writes its lowest waiting slot
@@ -278,7 +288,7 @@ module helenium_scoreboard (
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (alloc_push && push_select[slot]) begin
           slot_valid[slot] <= 1'b1;
-        end else if (slot_write[slot] || slot_merged[slot]) begin
+        end else if (slot_write[slot] || slot_merged[slot] || slot_ended[slot]) begin
           slot_valid[slot] <= 1'b0;
         end
       end
@@ -324,6 +334,8 @@ module helenium_scoreboard (
 
   assign busy = check_valid || check_reissue || done_valid || applied_valid || drop || |slot_valid;
 
+  one_slot_per_entry : assert property (@(posedge clk_core) disable iff (rst)
+    !(slot_valid[0] && slot_valid[1] && slot_entry[0] == slot_entry[1]));
   no_push_when_full : assert property (@(posedge clk_core) disable iff (rst) !(alloc_push && &slot_valid));
 
 endmodule
