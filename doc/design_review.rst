@@ -75,7 +75,33 @@ S4    A link reset asserts asynchronously into core      serious  A link reset r
 S5    The fabric cannot recover the divided clock's      serious  The divided clock is forwarded on ``axi_clk`` in       bench run ``config``; sign-off timing of
       phase from ``axi_phase``.                                   place of ``axi_phase``; the AXI4-Lite delays count     ``axi_`` ports
                                                                   from its edges.
-S6    A link reset of an idle port leaves the gated      serious  Core and link resets in progress or just released     bench run ``reset_link`` (idle port,
+S6    A link reset of an idle port leaves the gated      serious  Core and link resets in progress or just released      bench run ``reset_link`` (idle port,
       core-side pointer stale, and old snoops are sent            wake the partition's gate through ungated flops, and   gate closed)
       again.                                                      a lone reset moves no pointer.
+===== ================================================== ======== ====================================================== ==========================================
+
+Found in model checking and simulation
+--------------------------------------
+
+These cases were found after the reviews, by the protocol models and by the
+testbench, and changed the design as stated.
+
+===== ================================================== ======== ====================================================== ==========================================
+ID    Failing case                                       Severity Fix                                                    Covered by
+===== ================================================== ======== ====================================================== ==========================================
+M1    A link reset completes a request at once while a   serious  A reissued or failed entry is held until the third     protocol model (``make model``); bench
+      copy of its snoop is still in the die; three                time-out tick after its last snoop command, not two    run ``reissue``
+      short requests on other ports wrap the 2-bit                ticks after its response.
+      generation, and the old answer clears an owed
+      bit of a new request.
+M2    An allocation write still waiting for its bank     minor    The waiting write is dropped when its entry ends, and  scoreboard model; assertion
+      when its entry ends by error can later overwrite            an assertion holds that no two slots name one entry.   ``one_slot_per_entry``
+      the word of the entry's next life.
+M3    With two allocation slots per scoreboard, ack      serious  Four allocation slots per port.                        bench run ``workload``
+      bursts hold a bank for several cycles and a full                                                                   (``all_die_per_kcycle`` 500)
+      buffer on any port stops the intake: 470 requests
+      per 1,000 cycles in the all-die phase.
+M4    ``req_ready``, ``pN_rx_ready`` and ``pN_tx_valid`` serious  Each is also cut by its reset synchronizer's output,   bench runs ``reset_core`` and
+      are registers cleared one edge after a reset                which falls as soon as the reset is asserted.          ``reset_link``
+      asserts, so a transfer is taken at that edge.
 ===== ================================================== ======== ====================================================== ==========================================
