@@ -13,3 +13,5 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 10,helenium,64,detailed placement,51152,31035,0.71,0.000,0.000,,0.100,,sizing trial; strip sized by its band of logic
 11,helenium_port,96,detailed placement,20285,3034,0.60,0.045,0.000,0.035,0.099,,ENTRIES from the RTL; see placed-timing.rst
 11,helenium,96,detailed placement,66273,34144,0.71,0.051,0.000,0.012,0.099,,ENTRIES from the RTL; see placed-timing.rst
+12,helenium_port,64,detailed placement,19244,2925,0.61,0.043,0.000,-0.009,,,commit a9c6c48: four allocation slots, reset-gated readies
+12,helenium,64,detailed placement,,31296,0.72,0.052,0.000,0.012,,,commit a9c6c48; top on the placed partition's abstract
