@@ -37,7 +37,7 @@ define synthesize
 	THREADS=$(THREADS) \
 	SYNTH_TOP=$(1) \
 	SYNTH_FILES="$(2)" \
-	SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" \
+	SYNTH_PARAMETERS="" \
 	SYNTH_BLACKBOXES="$(4)" \
 	SYNTH_LIBS="$(VT_LIBS) $(MACRO_LIBS) $(5)" \
 	SYNTH_LEFS="$(VT_LEFS) $(MACRO_LEFS)" \
@@ -146,7 +146,7 @@ do-eqcheck-port:
 	mkdir -p $(PORT_DIR)/eqcheck/in
 	cp -r $(PORT_DIR)/synth_stages $(EQ_DIR)/in/stages
 	cp $(PORT_DIR)/placed.v $(EQ_DIR)/in/net.v
-	$(GATESYN) ref --top helenium_port -G ENTRIES=$(ENTRIES) -I rtl \
+	$(GATESYN) ref --top helenium_port -I rtl \
 	  $(foreach lib,$(VT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(PORT_RTL)
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
