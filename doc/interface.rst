@@ -11,7 +11,8 @@ partition ``helenium_port``, with the rules that a testbench checks.
 
 All single-bit controls are active high unless the name ends in ``_n``.
 Transfers on valid/ready ports take place on a rising edge of the port's
-clock at which both are high. ``ENTRIES`` is the number of outstanding
+clock at which both are high, and a source holds its data steady while valid
+is high and the transfer has not taken place. ``ENTRIES`` is the number of outstanding
 entries (64 to 128), set to 64 in the package ``helenium_pkg``.
 
 Top-level ports
@@ -160,8 +161,8 @@ A request is taken when ``req_valid`` and ``req_ready`` are high at a rising
 edge of ``clk``. ``req_ready`` is a register output and never depends on
 ``req_data`` in the same cycle. The block takes one request per cycle.
 
-A request with type 0 takes no entry and gets a response with status 3. A
-request with an all-zero mask takes no entry and gets a response with status
+A request with type 0 takes no entry and gets a response with status 3,
+whatever its mask. Any other request with an all-zero mask takes no entry and gets a response with status
 0. Both keep their order with each other but are free in order against
 responses of requests that take an entry. When both kinds of response wait,
 they are sent alternately.
@@ -170,7 +171,9 @@ Any other request takes an entry from a free list kept in first-in,
 first-out order. For each die ``d`` with a non-zero mask byte, port ``d``
 sends one core snoop to each of the eight cores of every flagged cluster, in
 order of rising cluster and then rising core, two flits for each cluster and
-four snoops in each flit. Snoops of one request are never interleaved with
+four snoops in each flit: core ``8c+k`` of cluster ``c`` goes in slot ``k mod
+4`` of the cluster's flit ``k div 4``. A reissue may leave out a flit whose
+four slots would all be empty. Snoops of one request are never interleaved with
 another request's on one port. Ports proceed independently, so the order of
 snoops of two requests can differ between ports.
 
@@ -182,7 +185,7 @@ owed mask) and a 2-bit generation. An ack flit is applied to its entry on
 its port when its generation equals the port's current generation for that
 entry and the entry is live. It then clears the owed bits of the acking cores. An ack flit whose
 generation differs, or whose cores owe nothing, changes no owed bit and is
-counted in ``DROPS``\ N. A port has answered when its owed mask turns from
+counted in ``DROPS``\ N; so is an ack flit with an empty core mask. A port has answered when its owed mask turns from
 non-zero to zero. When every port of the entry has answered, the response
 is issued with status 0 and the entry's generation advances on every port,
 so no later ack can match it.
@@ -236,7 +239,8 @@ the ack flit is checked, and holds even if the request completes before the
 beats are written. An accepted line is sent on ``rsp_dat_`` as two beats with
 the request's ID, ``rsp_dat_last`` on the second, as soon as beat credits
 allow, and whether or not the request has completed. Lines leave in the
-order of their grants. When two ports deliver data-carrying acks for one
+order of their grants, and the two beats of one line are never interleaved
+with another line's. When two ports deliver data-carrying acks for one
 entry in the same cycle, the lowest port's line is kept. A line that is not
 accepted is discarded. A request sends at most one line. The ack part of a
 data-carrying ack flit follows the rules for acks.
@@ -334,7 +338,9 @@ has been asserted while the core was out of reset. The adapter answers a high
 core is still in reset, the request stays high and it resets again.
 
 During a link reset of port N, and until no entry is pending on port N
-after it, requests that target die N wait at the intake. Requests that owe acks on
+after it, requests that target die N wait at the intake. Snoop commands
+queued for port N when its link reset starts are dropped, so no snoop of a
+request that the reset completed with status 2 crosses the link after it. Requests that owe acks on
 port N are completed with status 2 as soon as their other ports have
 answered, and they keep any line already accepted.
 
@@ -378,7 +384,7 @@ write outstanding. A write is taken when the address and data channels are
 both valid, with ready one cycle later; ``axi_wstrb`` selects bytes. Every
 register reads back what was written, including TIMEOUT values below 16 and
 RETRY value 3. Writes to read-only or unused addresses are ignored, and
-reads of unused addresses return 0. Every response is OKAY.
+reads of unused addresses and of unused bits return 0. Every response is OKAY.
 
 ======= ========== ==== ====================================================
 Address Name       Type Fields, defaults
@@ -399,7 +405,8 @@ Address Name       Type Fields, defaults
 0x28    ID         RO   0x48534243
 ======= ========== ==== ====================================================
 
-The counters are cleared by a core reset. With 64 entries, STATUS bits 15:8
+The counters are cleared by a core reset. Entries held after a reissue or
+an error count as in use in STATUS. With 64 entries, STATUS bits 15:8
 read 0x40.
 
 Partition ports
