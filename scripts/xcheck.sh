@@ -1,0 +1,54 @@
+#!/bin/bash
+# SIMULATE is the simulator's command line, from the make include.
+set -euo pipefail
+
+: "${SIMULATE:?SIMULATE names the simulator command}"
+build=${BUILD:-build}
+work=$build/xcheck
+rm -rf "$work"
+mkdir -p "$work/broken"
+
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('designs/helenium.json'))['files']))")
+models=(tb/cells/*.sv tb/macros/*.sv)
+
+simulate() {
+  local name=$1
+  shift
+  $SIMULATE --timescale 1ns/1ps --top xcheck_tb "${models[@]}" "$@" tests/xcheck_tb.sv \
+    > "$work/$name.log" 2>&1 || true
+  grep -q '^XCHECK PASS' "$work/$name.log"
+}
+
+# the design as it stands
+status=0
+if simulate rtl "${rtl[@]}"; then
+  echo "xcheck: rtl passes"
+else
+  echo "xcheck: rtl has unknown control outputs after reset, see $work/rtl.log"
+  grep '^at \|^XCHECK' "$work/rtl.log" | head -20
+  status=1
+fi
+
+# the same with axi_bvalid left out of the configuration reset
+broken=()
+for file in "${rtl[@]}"; do
+  if [ "$(basename "$file")" = helenium_cfg_regs.sv ]; then
+    sed -f tests/cases/xcheck_no_reset.sed "$file" > "$work/broken/helenium_cfg_regs.sv"
+    if cmp -s "$file" "$work/broken/helenium_cfg_regs.sv"; then
+      echo "xcheck: the reset to remove was not found in $file"
+      exit 1
+    fi
+    broken+=("$work/broken/helenium_cfg_regs.sv")
+  else
+    broken+=("$file")
+  fi
+done
+if simulate broken "${broken[@]}"; then
+  echo "xcheck: a copy without the reset of axi_bvalid passed, so the check sees nothing"
+  status=1
+else
+  echo "xcheck: a copy without the reset of axi_bvalid fails as it must"
+  grep '^at \|^XCHECK' "$work/broken.log" | head -3
+fi
+
+exit $status
