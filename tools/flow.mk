@@ -27,7 +27,7 @@ EQCHECK_INPUTS := tools/flow.mk
 
 PORT_RESULTS = $(PORT_DIR)/results/asap7/helenium_port/base
 TOP_RESULTS = $(TOP_DIR)/results/asap7/helenium/base
-PORT_VIEWS = $(PORT_DIR)/helenium_port.lef $(PORT_DIR)/helenium_port.lib
+PORT_VIEWS = $(PORT_DIR)/helenium_port.lef $(PORT_DIR)/helenium_port_slow.lib $(PORT_DIR)/helenium_port_fast.lib
 
 # synthesis
 # $(1) level, $(2) rtl, $(3) sdc, $(4) black boxes, $(5) further libraries
@@ -54,7 +54,7 @@ do-synth-port:
 	$(call synthesize,helenium_port,$(PORT_RTL),$(PORT_SDC),,)
 
 do-synth-top:
-	$(call synthesize,helenium,$(TOP_RTL),$(TOP_SDC),helenium_port,$(PORT_DIR)/helenium_port.lib)
+	$(call synthesize,helenium,$(TOP_RTL),$(TOP_SDC),helenium_port,$(PORT_DIR)/helenium_port_slow.lib)
 
 # layout: the stock flow on the team's placer-router, fed with the synthesized netlist
 # $(1) level, $(2) sdc, $(3) flow targets
@@ -65,6 +65,7 @@ define orfs
 	  OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(THREADS) \
 	  SDC_FILE=$(CURDIR)/$(2) \
+	  LEVEL_SDC=$(CURDIR)/$(2) \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
 	  PORT_VIEW_DIR=$(CURDIR)/$(PORT_DIR) \
 	  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
@@ -117,9 +118,6 @@ do-floorplan-port:
 
 do-place-port:
 	$(call place,helenium_port,$(PORT_RESULTS),$(PORT_SDC))
-	$(call orfs,helenium_port,$(PORT_SDC),do-generate_abstract ABSTRACT_SOURCE=3_place)
-	cp $(PORT_RESULTS)/helenium_port.lef $(PORT_DIR)/helenium_port.lef
-	cp $(PORT_RESULTS)/helenium_port_typ.lib $(PORT_DIR)/helenium_port.lib
 
 do-check-port:
 	$(call check_placed,helenium_port,$(PORT_SDC) $(wildcard $(PORT_SHIFT_SDC)),)
@@ -128,10 +126,10 @@ do-floorplan-top:
 	$(call floorplan,helenium,$(TOP_RESULTS),$(TOP_SDC))
 
 do-place-top:
-	$(call place,helenium,$(TOP_RESULTS),$(TOP_SDC),$(PORT_DIR)/helenium_port.lib)
+	$(call place,helenium,$(TOP_RESULTS),$(TOP_SDC),$(PORT_DIR)/helenium_port_slow.lib)
 
 do-check-top:
-	$(call check_placed,helenium,$(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)),$(PORT_DIR)/helenium_port.lib)
+	$(call check_placed,helenium,$(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)),$(PORT_DIR)/helenium_port_slow.lib)
 
 # equivalence of the placed partition with its rtl, in four states
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
@@ -175,3 +173,105 @@ do-eqcheck-port:
 	  "report_json: report.json" \
 	  > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+
+# timing of a stage's database at the slow and fast corners
+# $(1) level, $(2) odb, $(3) sdc, $(4) report folder, $(5) macro views slow, $(6) fast, $(7) spef or parasitics
+define stage_report
+	ODB_FILE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
+	  SLOW_LIBS="$(VT_LIBS) $(MACRO_LIBS) $(5)" FAST_LIBS="$(FAST_VT_LIBS) $(MACRO_LIBS) $(6)" \
+	  SPEF_FILE="$(filter %.spef,$(7))" PARASITICS="$(filter-out %.spef,$(7))" GUIDE_FILE=$(dir $(2))route.guide \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit tools/hooks/stage_report.tcl 2>&1 | tee $(4).log
+endef
+
+FAST_VT_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+PORT_SLOW_LIBS :=
+PORT_FAST_LIBS :=
+TOP_SLOW_LIBS = $(PORT_DIR)/helenium_port_slow.lib
+TOP_FAST_LIBS = $(PORT_DIR)/helenium_port_fast.lib
+
+# clock tree, routing and the final database, each saved under the level's folder
+# $(1) level, $(2) results folder, $(3) sdc, $(4) slow macro views, $(5) fast
+define clock_tree
+	rm -f $(2)/4_* $(BUILD)/$(1)/cts.*
+	$(call orfs,$(1),$(3),do-cts)
+	cp $(2)/4_cts.odb $(BUILD)/$(1)/cts.odb
+	$(call stage_report,$(1),$(2)/4_cts.odb,$(2)/4_cts.sdc,$(BUILD)/$(1)/cts_reports,$(4),$(5),placement)
+	CLOCK_ODB=$(2)/4_cts.odb CLOCK_SDC=$(2)/4_cts.sdc CLOCK_REPORT=$(BUILD)/$(1)/clock_report.txt PORT_CLOCK_REPORT=$(PORT_DIR)/clock_report.txt \
+	  SLOW_LIBS="$(VT_LIBS) $(MACRO_LIBS) $(4)" SPEF_FILE= \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/$(1)/clock_report.log
+endef
+
+define global_route
+	rm -f $(2)/5_* $(BUILD)/$(1)/grt.*
+	$(call orfs,$(1),$(3),do-grt)
+	cp $(2)/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	$(call stage_report,$(1),$(2)/5_1_grt.odb,$(2)/5_1_grt.sdc,$(BUILD)/$(1)/grt_reports,$(4),$(5),global_routing)
+endef
+
+define detailed_route
+	rm -f $(2)/5_2_* $(2)/5_3_* $(2)/5_route.* $(BUILD)/$(1)/routed.*
+	$(call orfs,$(1),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(2)/5_route.odb $(BUILD)/$(1)/routed.odb
+endef
+
+define finish
+	rm -f $(2)/6_* $(BUILD)/$(1)/final.*
+	$(call orfs,$(1),$(3),do-finish do-gds)
+	cp $(2)/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(2)/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(2)/6_final.v $(BUILD)/$(1)/final.v
+	cp $(2)/6_final.spef $(BUILD)/$(1)/final.spef
+	$(call export_layout,$(2)/6_final.odb,$(BUILD)/$(1)/final.def,)
+	$(call stage_report,$(1),$(2)/6_final.odb,$(2)/6_final.sdc,$(BUILD)/$(1)/final_reports,$(4),$(5),$(2)/6_final.spef)
+	CLOCK_ODB=$(2)/6_final.odb CLOCK_SDC=$(2)/6_final.sdc CLOCK_REPORT=$(BUILD)/$(1)/clock_report.txt PORT_CLOCK_REPORT=$(PORT_DIR)/clock_report.txt \
+	  SLOW_LIBS="$(VT_LIBS) $(MACRO_LIBS) $(4)" SPEF_FILE=$(2)/6_final.spef \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/$(1)/clock_report.log
+endef
+
+.PHONY: do-cts-port do-grt-port do-route-port do-finish-port do-views-port
+.PHONY: do-cts-top do-grt-top do-route-top do-finish-top
+do-cts-port:
+	$(call clock_tree,helenium_port,$(PORT_RESULTS),$(PORT_SDC),$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS))
+
+do-grt-port:
+	$(call global_route,helenium_port,$(PORT_RESULTS),$(PORT_SDC),$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS))
+
+do-route-port:
+	$(call detailed_route,helenium_port,$(PORT_RESULTS),$(PORT_SDC))
+
+do-finish-port:
+	$(call finish,helenium_port,$(PORT_RESULTS),$(PORT_SDC),$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS))
+
+do-cts-top:
+	$(call clock_tree,helenium,$(TOP_RESULTS),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+do-grt-top:
+	$(call global_route,helenium,$(TOP_RESULTS),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+do-route-top:
+	$(call detailed_route,helenium,$(TOP_RESULTS),$(TOP_SDC))
+
+do-finish-top:
+	$(call finish,helenium,$(TOP_RESULTS),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+# The partition's views for the top, each corner in a session of its own and
+# from constraints without the driving cell, which would count into every arc
+# $(1) odb, $(2) spef or nothing, $(3) folder, $(4) corners as name:kit corner, $(5) ideal or propagated clocks
+define port_views
+	mkdir -p $(3)
+	grep -v set_driving_cell $(PORT_SDC) > $(3)/views.sdc
+	for corner in $(4); do \
+	  name=$${corner%%:*}; kit=$${corner##*:}; \
+	  VIEW_LIBS="$$(ls $(ASAP7_LIB)/asap7sc7p5t_*_{LVT,SLVT}_$${kit}_nldm_2*.lib*)" \
+	  VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(3)/views.sdc VIEW_CLOCKS=$(5) \
+	  VIEW_LIB=$(3)/helenium_port_$$name.lib VIEW_LEF=$(3)/helenium_port.lef \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/write_views.tcl 2>&1 | tee $(3)/views_$$name.log \
+	  || exit 1; \
+	done
+endef
+
+do-views-port:
+	$(call port_views,$(PORT_RESULTS)/6_final.odb,$(PORT_DIR)/final.spef,$(PORT_DIR),slow:SS typical:TT fast:FF,propagated)
+
+# the simulator for the scan shift runs, four-state, from X, without cell delays
+SIMULATE := poppy sim -nospecify
