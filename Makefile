@@ -73,9 +73,8 @@ finish-port: route-port
 views-port: finish-port
 	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) flow/write_views.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-views-port)
 
-# top, with the partition as a hardened block, whose timing synthesis takes
-# from the partition's abstract
-synth-top: place-port
+# top, with the routed partition as a hardened block, through its own views
+synth-top: views-port
 	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-top)
 
 floorplan-top: synth-top
@@ -118,6 +117,39 @@ scan-shift-cut: finish-port
 	  echo "scan shift passed on a cut chain"; exit 1; \
 	fi
 
+# layout pictures of each level
+.PHONY: images
+images: finish-port finish-top
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS)" DEF_FILE=$(PORT_DIR)/final.def \
+	  IMAGE_FILE=$(PORT_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" DEF_FILE=$(TOP_DIR)/final.def \
+	  IMAGE_FILE=$(TOP_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# the clock targets that sign-off does not measure, from each level's routed database
+.PHONY: check-clocks
+check-clocks: finish-port finish-top
+	grep -q '^clock report: PASS' $(PORT_DIR)/clock_report.txt
+	grep -q '^clock report: PASS' $(TOP_DIR)/clock_report.txt
+
+# every level from a clean checkout to GDS, each level's sign-off, one whole
+# run at a time, and the project's own checks; a failure of one does not stop
+# the others, and the target fails at the end
+SIGNOFF_DIR := $(BUILD)/signoff
+.PHONY: signoff
+signoff: views-port finish-top
+	status=0; \
+	signoff run signoff/helenium_port.toml -j $(THREADS) --out $(SIGNOFF_DIR)/helenium_port || status=1; \
+	signoff run signoff/helenium.toml -j $(THREADS) --out $(SIGNOFF_DIR)/helenium || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
+# no control output unknown after reset, in four-state simulation
+.PHONY: xcheck
+xcheck:
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/xcheck.sh
+
 ci-flow: synth-port place-port check-port eqcheck-port
 
 model:
@@ -128,7 +160,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-early check-floorplan
 
-ci: ci-signoff ci-flow ci-early check-floorplan
+ci: ci-signoff ci-flow ci-early check-floorplan xcheck
 
 # design, bench and mutants of both levels
 ci-signoff:

@@ -46,10 +46,18 @@ set west_outputs [get_ports -filter "direction == output" {req_* rsp_*}]
 set_output_delay {*}$core -max 400 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
-# clk: scan enable and the core chains, the top's own and each partition's first
-set scan_inputs [get_ports {scan_en scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9]}]
+# clk: the core chains, the top's own and each partition's first
+set scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9]}]
 set_input_delay {*}$core -max 400 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
+
+# clk: scan enable
+# scan_en comes from the test controller beside the port and holds low in
+# functional operation. It gets 100 ps, so that its one-period bound into the
+# partitions' link flops covers the trunk across the top and the partition's
+# own tree.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9]}]
 set_output_delay {*}$core -max 400 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs

@@ -1,4 +1,7 @@
-create_clock -name clk -period 10000 [get_ports clk]
+# The partitions' views carry no clock mux, so their link clock pins stand for
+# the shift clock that the mux passes inside them. The link clock ports are
+# therefore further sources of clk.
+create_clock -name clk -period 10000 [get_ports {clk p0_lnk_clk p1_lnk_clk p2_lnk_clk p3_lnk_clk}]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -32,7 +35,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set shift_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk scan_mode scan_en}} {
+  if {[get_full_name $port] ni {clk p0_lnk_clk p1_lnk_clk p2_lnk_clk p3_lnk_clk scan_mode scan_en rst_n cfg_rst_n p0_lnk_rst_n p1_lnk_rst_n p2_lnk_rst_n p3_lnk_rst_n}} {
     lappend shift_inputs $port
   }
 }
@@ -40,3 +43,11 @@ set_input_delay {*}$core -max 2000 $shift_inputs
 set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# asynchronous resets
+# the resets reach only reset synchronizers, so their release is bounded to
+# one period as in functional operation, and carries no removal check
+set reset_inputs [get_ports {rst_n cfg_rst_n p*_lnk_rst_n}]
+set_input_delay {*}$core 0 $reset_inputs
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set shift_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk scan_mode scan_en}} {
+  if {[get_full_name $port] ni {clk scan_mode scan_en rst_n lnk_rst_n}} {
     lappend shift_inputs $port
   }
 }
@@ -32,3 +32,11 @@ set_input_delay {*}$core -max 2000 $shift_inputs
 set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# asynchronous resets
+# the resets reach only reset synchronizers, so their release is bounded to
+# one period as in functional operation, and carries no removal check
+set reset_inputs [get_ports {rst_n lnk_rst_n}]
+set_input_delay {*}$core 0 $reset_inputs
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -57,8 +57,26 @@ foreach macro $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"
   }
-  if {([$box xMin] - [lindex $row_origin 0]) % [$site getWidth] != 0 || ([$box yMin] - [lindex $row_origin 1]) % [$site getHeight] != 0} {
-    lappend failures "macro $name is off the row grid"
+  if {([$box xMin] - [lindex $row_origin 0]) % [$site getWidth] != 0} {
+    lappend failures "macro $name is off the site grid"
+  }
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    # one pin on a horizontal layer stands for the whole macro
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer shape
+      if {[$layer getName] ni {M4 M6}} {
+        continue
+      }
+      lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
+      if {(([$shape yMin] + [$shape yMax]) / 2 - $track_origin) % $track_step != 0} {
+        lappend failures "macro $name has pin [[$iterm getMTerm] getName] off the [$layer getName] tracks"
+      }
+      break
+    }
+    break
   }
   set symmetry {}
   if {[$master getSymmetryX]} {

@@ -16,3 +16,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_timing.tcl
+export POST_GLOBAL_PLACE_TCL ?= $(PROJECT_DIR)/flow/post_global_place.tcl
+export SCAN_COLUMN_WIDTH = 2.16
+
+# corners: setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1

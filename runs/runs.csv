@@ -15,3 +15,14 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 11,helenium,96,detailed placement,66273,34144,0.71,0.051,0.000,0.012,0.099,,ENTRIES from the RTL; see placed-timing.rst
 12,helenium_port,64,detailed placement,19244,2925,0.61,0.043,0.000,-0.009,,,commit a9c6c48: four allocation slots, reset-gated readies
 12,helenium,64,detailed placement,,31296,0.72,0.052,0.000,0.012,,,commit a9c6c48; top on the placed partition's abstract
+12,helenium_port,64,placement,,,,0.000,0.000,-0.009,,,scan chains stitched after global placement; two corners; see scan-chains.rst
+12,helenium_port,64,clock tree,,,,0.019,0.000,0.009,,,regional gate at the clock pin; latency 179 ps skew 5 ps
+12,helenium_port,64,global route,,,,0.001,0.000,0.015,2,,overflow 2 tracks against the adjusted capacity; all free
+12,helenium_port,64,final,23129,3318,0.69,0.002,0.000,0.014,0,0,routed clean; sign-off fails only removal in shift and mutants; see partition-routed.rst
+13,helenium,64,clock tree,,,,0.002,0.000,0.013,,,trunk to the partition taps; block skew 126 ps before the top's tree was delayed and 38 ps after; see clock-trunk.rst
+13,helenium,64,global route,,,,failed,,,947,,band at 58%; repair after global routing overflowed; see top-routed.rst
+14,helenium,64,global route,,,,0.043,0.000,0.015,377,,band at 50%; M6 and M7 adjusted by 10%; timing repair only; all overflowing edges had free tracks
+14,helenium,64,final,57838,31731,0.70,0.059,0.000,0.012,0,0,routed clean; clock report passes; see top-routed.rst
+15,helenium_port,64,sign-off,23129,3318,0.69,0.004,0.000,0.004,0,0,SIGNOFF OPEN: 25 passed and mutants open at 83.3%; figures recorded in runs/signoff.csv
+16,helenium,64,final,59220,31881,0.67,0.058,0.000,0.014,72,0,link ports keep their buffers in a column east of the partitions; see top-routed.rst
+17,helenium,64,sign-off,59220,31881,0.67,0.070,0.000,0.013,72,0,SIGNOFF FAIL: 23 passed; gatesim structure crossings ir constrained fail and levels open; see top-signoff.rst

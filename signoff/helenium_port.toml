@@ -93,3 +93,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_reissue"]
+reason = "the top selects the owed cores of a reissue before it sends the command, so the partition expands new and reissued commands alike"

@@ -8,15 +8,23 @@ export PORT_VIEW_DIR ?= $(PROJECT_DIR)/build/helenium_port
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(PORT_VIEW_DIR)/helenium_port.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(PORT_VIEW_DIR)/helenium_port.lib
+REGISTER_FILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS) $(PORT_VIEW_DIR)/helenium_port_slow.lib
+export SLOW_MACRO_LIBS = $(REGISTER_FILE_LIBS) $(PORT_VIEW_DIR)/helenium_port_slow.lib
+export FAST_MACRO_LIBS = $(REGISTER_FILE_LIBS) $(PORT_VIEW_DIR)/helenium_port_fast.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/helenium_port/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: partitions stacked on the east edge, the top's strip on the west
-export CORE_UTILIZATION = 58
+# floorplan: partitions stacked on the east edge, the top's strip on the
+# west, its band of logic at 50% so that the buses crossing it to the data
+# buffer find room
+export CORE_UTILIZATION = 50
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 10.8
+export PORT_BUFFER_COLUMN = 6.48
+# rows of the port buffer column are 4.48 um wide beside the halo and keep their taps
+export TAP_ROW_MIN_WIDTH = 4
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
@@ -34,4 +42,23 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/helenium/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/helenium/post_global_place.tcl
+
+# scan: the core tree on chain 8, the divided configuration clock on chain 9
+export SCAN_CHAINS = clk 8 u_clocking.u_cfg_clock_mux.u_mux 9
+export SCAN_CHAIN_LIST = $(PROJECT_DIR)/build/helenium/scan_chains.txt
+
+# global routing
+# The design repair after global routing buffers thousands of nets over the
+# partitions against neighbours that might switch, which no limit asks for,
+# and overflows the band. Only timing is repaired on the global routes.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/helenium/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/helenium/post_global_route.tcl
+
+# final report: M8 and M9 carry the grid and need a resistance
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/helenium/final_report.tcl
+
+# clock tree: a trunk of its own to the partition taps
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TREE_DELAY_STAGES = 8

@@ -42,7 +42,9 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set band_width [expr {max($cell_area / $utilization / $stack_height, $::env(TAP_ROW_MIN_WIDTH))}]
 set strip_width [expr {2 * ($macro_width + 2 * $halo) + $band_width}]
 set strip_width [expr {ceil($strip_width / 0.432) * 0.432}]
-set die_width [expr {2 * $margin + $strip_width + $channel + $port_width}]
+# A column of rows east of the partitions holds the buffers of the link
+# ports, so that every port meets a buffer beside its pin.
+set die_width [expr {2 * $margin + $strip_width + $channel + $port_width + $::env(PORT_BUFFER_COLUMN)}]
 set die_height [expr {2 * $margin + $stack_height}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

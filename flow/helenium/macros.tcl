@@ -18,7 +18,7 @@ proc place_fixed {inst x y orientation grid} {
   lassign $grid left bottom site_width row_height
   set x [expr {$left + round(($x - $left) / $site_width) * $site_width}]
   set y [expr {$bottom + round(($y - $bottom) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   dict set ports $index $inst
 }
 lassign [size [dict get $ports 0]] port_width port_height
-set port_left [expr {$core_right - $port_width}]
+set port_left [expr {$core_right - $::env(PORT_BUFFER_COLUMN) - $port_width}]
 dict for {index inst} $ports {
   set bottom [expr {$core_top - ($index + 1) * $port_height - $index * $channel}]
   place_fixed $inst $port_left $bottom R0 $grid

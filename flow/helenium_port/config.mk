@@ -20,3 +20,10 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.66
+
+# scan: the core tree on chain 0, the link tree on chain 1
+export SCAN_CHAINS = clk 0 u_link_clock_mux.u_mux 1
+export SCAN_CHAIN_LIST = $(PROJECT_DIR)/build/helenium_port/scan_chains.txt
+
+# clock tree: the regional gate stands at the clock pin, the partition's tap
+export GATE_CLOCK_PIN = clk
