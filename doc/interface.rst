@@ -425,7 +425,8 @@ Port               Dir   Width Description
                                meant for the next cycle
 ``snp_valid``      in    1     snoop command valid
 ``snp_ready``      out   1     the command queue takes a command this cycle
-``snp_reissue``    in    1     0: new request, 1: reissue
+``snp_reissue``    in    1     0: new request, 1: reissue; the partition expands
+                               and times both alike, so it leaves this unread
 ``snp_entry``      in    7     entry
 ``snp_gen``        in    2     generation to put in the core snoops
 ``snp_type``       in    3     snoop type
@@ -474,6 +475,10 @@ owed mask. The partition queues up to four commands and sends the flagged
 clusters of each in turn; a cluster with no core to snoop sends no flit, and
 a core that is not in ``snp_cores`` gets an empty slot in its cluster's
 flits.
+
+An ack flit whose entry is at or above ``ENTRIES`` changes nothing and is
+counted in ``DROPS``\ N, as are repeated copies of an ack flit already
+applied.
 
 The top asserts ``dat_gnt`` for one cycle. The ack flit leaves the FIFO at
 the edge that samples ``dat_gnt``, and its two data beats follow on the two

@@ -278,6 +278,33 @@ the buffer, with a retiming register at mid-height on every port so that all
 ports have the same latency. Requests and responses are on the west edge,
 links on the east edge at their partition, and AXI4-Lite on the north edge.
 
+Sizes as built
+~~~~~~~~~~~~~~
+
+With ``ENTRIES`` at 64, a partition synthesizes to 16,625 cells and
+2,413 um2. With its flops swapped for scan flops it fills a core of
+69.1 um square at 58%, so its die is 71.28 um square. Four partitions and
+three channels of 10.8 um stack to 4 x 71.28 + 3 x 10.8 = 317.5 um, and the
+top's die is 154.2 by 321.8 um. The top's own logic fills a band at 50%
+between the macro columns, which makes the strip about 76 um wide, and a
+column of 6.48 um east of the partitions holds the buffers of the link ports.
+The outline is therefore about 2.1 times as tall as wide rather than three,
+because the top's own logic is about three times its estimate and the
+partitions are smaller than planned (``runs/entries-sizing.rst``).
+
+Clock structure as built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition and register-file clock pins are held off while the tree is
+built. A trunk of seven buffers then feeds the four partition taps, and the
+top's own tree starts behind eight further buffers, so that its leaves line
+up with the partitions' (block skew fell from 126 to 38 ps). Each register
+file has a clock buffer of its own on the register tree. The partition's
+regional gate sits at its clock pin; the top's two gates sit at the middle of
+their flops, each with its enable flop beside it. The top's scan chains are
+split by clock tree: chain 8 on the core clock and chain 9 on the divided
+configuration clock.
+
 Power and layers
 ----------------
 
