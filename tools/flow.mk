@@ -131,7 +131,9 @@ do-place-top:
 do-check-top:
 	$(call check_placed,helenium,$(TOP_SDC) $(wildcard $(TOP_SHIFT_SDC)),$(PORT_DIR)/helenium_port_slow.lib)
 
-# equivalence of the placed partition with its rtl, in four states
+# equivalence of the placed partition with its rtl, in four states. The scan
+# outputs are stitched in the layout and tied low in the rtl, so they are
+# taken off both sides; scan_en is held at 0.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder with the inputs one level below. Where the reference holds values
 # that the rtl leaves open (x, undriven nets, full or parallel cases), they
@@ -143,8 +145,10 @@ do-eqcheck-port:
 	rm -rf $(PORT_DIR)/eqcheck
 	mkdir -p $(PORT_DIR)/eqcheck/in
 	cp -r $(PORT_DIR)/synth_stages $(EQ_DIR)/in/stages
-	cp $(PORT_DIR)/placed.v $(EQ_DIR)/in/net.v
-	$(GATESYN) ref --top helenium_port -I rtl \
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
+	  $(PORT_DIR)/placed.v > $(EQ_DIR)/in/net.v
+	grep -q '^ wire \[1:0\] scan_out;$$' $(EQ_DIR)/in/net.v
+	$(GATESYN) ref --top helenium_port -I rtl --remove-port scan_out \
 	  $(foreach lib,$(VT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(PORT_RTL)
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
