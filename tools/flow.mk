@@ -23,7 +23,7 @@ SYNTH_INPUTS := tools/synth.tcl tools/flow.mk
 SYNTH_SETTINGS := THREADS=$(THREADS)
 LAYOUT_INPUTS := tools/flow.mk
 LAYOUT_SETTINGS := THREADS=$(THREADS)
-EQCHECK_INPUTS := tools/flow.mk
+EQUIV_INPUTS := tools/flow.mk
 
 PORT_RESULTS = $(PORT_DIR)/results/asap7/helenium_port/base
 TOP_RESULTS = $(TOP_DIR)/results/asap7/helenium/base
@@ -140,8 +140,8 @@ do-check-top:
 # may take any value in the netlist; otherwise every x must agree.
 EQ_DIR = $(realpath $(PORT_DIR))/eqcheck
 
-.PHONY: do-eqcheck-port
-do-eqcheck-port:
+.PHONY: do-equiv-port
+do-equiv-port:
 	rm -rf $(PORT_DIR)/eqcheck
 	mkdir -p $(PORT_DIR)/eqcheck/in
 	cp -r $(PORT_DIR)/synth_stages $(EQ_DIR)/in/stages
@@ -279,3 +279,10 @@ do-views-port:
 
 # the simulator for the scan shift runs, four-state, from X, without cell delays
 SIMULATE := poppy sim -nospecify
+
+# the tools that this folder names, for .ci/run
+.PHONY: check-tools
+check-tools:
+	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(firstword $(SIMULATE)); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not on PATH" >&2; exit 1; }; \
+	done
