@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth-port floorplan-port place-port check-port eqcheck-port
+.PHONY: synth-port floorplan-port place-port check-port equiv-port
 .PHONY: synth-top floorplan-top place-top check-top ci-flow model
 .PHONY: cts-port grt-port route-port finish-port views-port
 .PHONY: cts-top grt-top route-top finish-top
@@ -55,8 +55,8 @@ place-port: floorplan-port
 check-port: place-port
 	$(call stage,$(PORT_DIR)/check.sum,$(PORT_DIR)/placed.def $(PORT_SDC) $(wildcard $(PORT_SHIFT_SDC)) flow/check_placed.tcl $(LAYOUT_INPUTS),,do-check-port)
 
-eqcheck-port: place-port
-	$(call stage,$(PORT_DIR)/eqcheck.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQCHECK_INPUTS),,do-eqcheck-port)
+equiv-port: place-port
+	$(call stage,$(PORT_DIR)/equiv.sum,$(PORT_RTL) $(PORT_DIR)/placed.v $(EQUIV_INPUTS),,do-equiv-port)
 
 cts-port: place-port
 	$(call stage,$(PORT_DIR)/cts.sum,$(PORT_DIR)/placed.def $(PORT_SDC) $(PORT_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-cts-port)
@@ -150,7 +150,7 @@ signoff: views-port finish-top
 xcheck:
 	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/xcheck.sh
 
-ci-flow: synth-port place-port check-port eqcheck-port
+ci-flow: synth-port place-port check-port equiv-port
 
 model:
 	$(MAKE) -C model
