@@ -162,10 +162,10 @@ CI_DIR := $(BUILD)/ci
 
 ci: ci-signoff ci-flow ci-early check-floorplan xcheck
 
-# design, bench and mutants of both levels
+# design, bench, coverage and mutants of both levels
 ci-signoff:
-	signoff run signoff/helenium_port.toml --only lock,design,bench,mutants --out $(CI_DIR)/helenium_port
-	signoff run signoff/helenium.toml --only lock,design,bench,mutants --out $(CI_DIR)/helenium
+	signoff run signoff/helenium_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/helenium_port
+	signoff run signoff/helenium.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/helenium
 
 # constraints against the placed partition and the synthesized top
 ci-early: place-port synth-top
