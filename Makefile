@@ -117,6 +117,11 @@ scan-shift-cut: finish-port
 	  echo "scan shift passed on a cut chain"; exit 1; \
 	fi
 
+# bump feed points of the top's sign-off, from the M9 straps of its floorplan
+.PHONY: bump-sources
+bump-sources: floorplan-top
+	python3 scripts/bump_sources.py $(TOP_DIR)/floorplan.def signoff/helenium.toml
+
 # layout pictures of each level
 .PHONY: images
 images: finish-port finish-top
