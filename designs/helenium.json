@@ -126,10 +126,10 @@
       "+test=reset_cfg",
       "+test=backpressure",
       "+test=config",
+      "+test=reuse_after_error",
+      "+test=reset_during_ack_storm",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -288,8 +288,8 @@ Run                            Rule broken                                    Ch
 Bench tests
 -----------
 
-Each counterexample becomes a run of the top-level testbench. The runs
-``reissue`` and ``latency`` exist already, and the others are new.
+Each counterexample becomes a run of the top-level testbench, or a phase of
+one, since the sign-off command takes at most twelve runs.
 
 ============================ ===================================================================== ================================
 Run                          Case                                                                  Counterexamples
@@ -297,19 +297,30 @@ Run                          Case                                               
 ``reissue``                  a core answers the original and the reissue with data, and a late     ``owed_kept_at_error``,
                              ack follows a completion with status 1                                ``line_twice``,
                                                                                                    ``generation_kept_at_reissue``
-``latency``                  owner data whose ack completes the request, and back-to-back acks of  ``line_decided_at_write``,
-                             one entry                                                             ``no_write_back_bypass``
-``reuse_after_link_reset``   with all but one entry held by a slow die, the trace of the first     ``hold_from_completion``
-                             finding (a link reset after delivery, status 2, three short requests
+``reissue``, phase           with all but one entry held by a slow die, the trace of the first     ``hold_from_completion``
+reuse after a link reset     finding (a link reset after delivery, status 2, three short requests
                              on another die, then the old answer inside ``2 × TIMEOUT``), and the
                              new request must complete only after its own ack
+``latency``                  owner data whose ack completes the request, and back-to-back acks of  ``line_decided_at_write``,
+                             one entry                                                             ``no_write_back_bypass``
 ``reuse_after_error``        the same with lost snoops, where the last reissue on one die is sent  ``hold_from_error_completion``
-                             just before the limit expires on another
-``ack_storm``                acks with the current generation to even entries in every cycle while ``allocation_wins_bank``,
-                             requests arrive, some of them for words still in the allocation       ``intake_ignores_buffer``,
+                             64 cycles before the status 1 response, while its port waits for a
+                             data grant
+``backpressure``, phase      acks with the current generation to even entries in every cycle while ``allocation_wins_bank``,
+ack storm                    requests arrive, some of them for words still in the allocation       ``intake_ignores_buffer``,
                              buffer, and ``req_ready`` falls while a buffer is full and every      ``write_back_skips_buffer``,
                              response comes only after its last owed ack                           ``no_buffer_bypass``
-``reset_during_ack_storm``   an ack storm on one bank for longer than three ticks while a link     ``slot_kept_at_end``
-                             reset ends an entry whose allocation write waits, then the entry is
-                             taken again
+``reset_during_ack_storm``   an ack storm on one bank while an entry whose allocation write waits  ``slot_kept_at_end``
+                             ends with status 1, then the entry is taken again and must complete
+                             with status 0 after its own ack
 ============================ ===================================================================== ================================
+
+The last run ends the entry by error, where the model's trace ends it by a
+link reset. A link reset of the storm's port stops the storm and lets the
+waiting write go, and a link reset of another port cannot end an entry that
+still owes on the storm's port, so the bench cannot reach the trace's order.
+The run was seen to fail on a copy of the RTL that keeps the slot at the
+entry's end. ``reuse_after_error`` was seen to fail on a copy that holds an
+entry for two ticks after its last snoop command, but it does not catch a
+hold of two ticks after the error completion, because an error completion
+falls on a tick.
