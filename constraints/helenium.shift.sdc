@@ -44,6 +44,20 @@ set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
+# The partitions' link ports and link chains launch from their link clock
+# pins, which stand for clk behind the mux, so they count from those pins as
+# in func and not from the mean arrival of the core tree.
+foreach port {0 1 2 3} {
+  set link [list -clock clk -reference_pin [get_pins u_port${port}/lnk_clk]]
+  set chain [expr {2 * $port + 1}]
+  set link_inputs [get_ports -filter "direction == input" "p${port}_tx_* p${port}_rx_* scan_in\[$chain\]"]
+  set_input_delay {*}$link -max 2000 $link_inputs
+  set_input_delay {*}$link -min 0 $link_inputs
+  set link_outputs [get_ports -filter "direction == output" "p${port}_tx_* p${port}_rx_* scan_out\[$chain\]"]
+  set_output_delay {*}$link -max 2000 $link_outputs
+  set_output_delay {*}$link -min 0 $link_outputs
+}
+
 # asynchronous resets
 # the resets reach only reset synchronizers, so their release is bounded to
 # one period as in functional operation, and carries no removal check
