@@ -83,8 +83,8 @@ S6    A link reset of an idle port leaves the gated      serious  Core and link 
 Found in model checking and simulation
 --------------------------------------
 
-These cases were found after the reviews, by the protocol models and by the
-testbench, and changed the design as stated.
+These cases were found after the reviews, by the protocol models, the
+testbench and synthesis, and changed the design where a fix is stated.
 
 ===== ================================================== ======== ====================================================== ==========================================
 ID    Failing case                                       Severity Fix                                                    Covered by
@@ -104,4 +104,14 @@ M3    With two allocation slots per scoreboard, ack      serious  Four allocatio
 M4    ``req_ready``, ``pN_rx_ready`` and ``pN_tx_valid`` serious  Each is also cut by its reset synchronizer's output,   bench runs ``reset_core`` and
       are registers cleared one edge after a reset                which falls as soon as the reset is asserted.          ``reset_link``
       asserts, so a transfer is taken at that edge.
+M5    The configuration registers on the divided clock   minor    None. The counters are statistics, no rule of the      sign-off ``slack`` (core to
+      read the core domain's counters at a shared edge.           interface depends on that cycle, and the paths are     configuration clock, both ways)
+      A zero-delay simulation, of the RTL or a netlist,           timed both ways at every corner.
+      takes the value from after the edge, one cycle
+      later than the layout does.
+M6    A die that acks one scoreboard bank in every       minor    None. The read waits only while every cycle            bench run ``reset_during_ack_storm``,
+      cycle stops the reissue read that waits for a               carries an ack to that bank, which repeated or         whose first version stalled for 768
+      free cycle of that bank, and with it the                    stray acks sustain and the normal rates do not.        cycles
+      reissues and error completions of every port.               The interface bounds no time from expiry to
+                                                                  status 1.
 ===== ================================================== ======== ====================================================== ==========================================
