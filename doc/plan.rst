@@ -267,30 +267,54 @@ and are held to 350 ps of latency and 80 ps of skew.
 Floorplan
 ---------
 
-The four partitions are stacked along the east edge, ``u_port0`` at the top,
-with channels of 12 um. Each is near-square at 58% utilization. The top's
+The four partitions are stacked against the north-east corner, ``u_port0`` at
+the top, with channels of 10.8 um (12 um at most). Each is near-square at
+58% utilization. The top's
 logic and macros fill a strip on the west. Each partition's two scoreboard
 macros stand at its height in the strip's east column with their pins facing
-west, and the intake and data-buffer macros stand in the west column at
-mid-height with their pins facing east. The logic sits between the columns.
+west, and the intake and data-buffer macros stand in the west column at the
+middle of the stack with their pins facing east. The logic sits between the columns.
 The 256-bit data buses from the partitions run vertically on M5 and M7 to
 the buffer, with a retiming register at mid-height on every port so that all
-ports have the same latency. Requests and responses are on the west edge,
-links on the east edge at their partition, and AXI4-Lite on the north edge.
+ports have the same latency. Requests and responses are on the west edge
+along the stack's height, links on the east edge at their partition, and
+AXI4-Lite on the north edge.
 
 Sizes as built
 ~~~~~~~~~~~~~~
 
 With ``ENTRIES`` at 64, a partition synthesizes to 16,625 cells and
 2,413 um2. With its flops swapped for scan flops it fills a core of
-69.1 um square at 58%, so its die is 71.28 um square. Four partitions and
-three channels of 10.8 um stack to 4 x 71.28 + 3 x 10.8 = 317.5 um, and the
-top's die is 154.2 by 321.8 um. The top's own logic fills a band at 50%
-between the macro columns, which makes the strip about 76 um wide, and a
-column of 6.48 um east of the partitions holds the buffers of the link ports.
-The outline is therefore about 2.1 times as tall as wide rather than three,
-because the top's own logic is about three times its estimate and the
-partitions are smaller than planned (``runs/entries-sizing.rst``).
+69.1 um square at 58%, so its die is 71.28 um square with margins of
+1.08 um.
+
+The top's die follows from the partitions:
+
+========================== ====================================================== ===========
+Part                       Derivation                                             Size, um
+========================== ====================================================== ===========
+stack of partitions        4 x 71.28 + 3 channels of 10.8                         317.52
+band of the top's logic    5,761.7 um2 of own cells with scan flops, at 60%,      30.24
+                           over the stack's height
+strip                      band, and two columns of 8.36 um register files with   55.30
+                           2 um halos, rounded up to 0.432 um
+core width                 strip + channel 10.8 + partition 71.28 + column of     143.86
+                           6.48 for the link port buffers
+core height                2.6 x core width, in whole rows below the stack        374.22
+                           (210 rows of 0.27 um)
+die                        core + margins of 2.16 um                              148.18 x
+                                                                                  378.54
+========================== ====================================================== ===========
+
+The die is 56,090 um2 and 2.56 times as tall as wide. The stack stands
+against the north edge, where the configuration registers sit at the
+AXI4-Lite pins and reach every partition in one cycle, and the rows below it
+hold little logic, since the top's cells stay beside the data buffer and the
+scoreboards. A band at 50% and a core only as tall as the stack gave
+154.2 by 321.8 um, 2.1 times as tall as wide, because the top's own logic is
+about three times its estimate (``runs/entries-sizing.rst``). Narrower
+bands at the same area failed setup at global routing
+(``runs/top-aspect.rst``).
 
 Clock structure as built
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,6 +336,16 @@ Partitions route M1 to M5 and carry their grid up to M5, where the top
 connects from M6. The top routes signals up to M7, and M8 and M9 carry only
 power. The static drop of 3% per rail is shared as 1.0% in a partition and
 2.0% in the top, since the drops of the two levels add. The top is fed at
-bumps over the block, taken at a 50 um pitch for each rail. Each 64x64 macro
-is counted at 1.5 mW and each 128x64 macro at 2.0 mW. Cells are LVT, with
-SLVT on at most 25% of cells.
+bumps of 16 um on a 25 um checkerboard, so at a 50 um pitch for each rail.
+M8 and M9 may be no wider than 2 um in this kit, so their straps are 1.6 um
+wide and 6 um apart for each rail, and each bump feeds every strap of its
+net under its pad. Each 64x64 macro is counted at 1.5 mW and each 128x64
+macro at 2.0 mW. Cells are LVT, with SLVT on at most 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bde48bf``, with ``ENTRIES`` at 64 and the
+outline given under Sizes as built. A later change of the RTL needs a reason
+from a report, a review or a failing test, and is listed in
+``doc/design_review.rst``.

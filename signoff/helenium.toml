@@ -19,8 +19,8 @@ sdc = ["constraints/helenium.shift.sdc"]
 # points along each. The two source lists are written by
 # scripts/bump_sources.py (make bump-sources) from the top's floorplan.
 [power]
-sources.VDD = [["M9", 18.160, 17.420], ["M9", 18.160, 20.420], ["M9", 18.160, 23.420], ["M9", 18.160, 26.420], ["M9", 18.160, 29.420], ["M9", 12.160, 17.420], ["M9", 12.160, 20.420], ["M9", 12.160, 23.420], ["M9", 12.160, 26.420], ["M9", 12.160, 29.420], ["M9", 18.160, 67.420], ["M9", 18.160, 70.420], ["M9", 18.160, 73.420], ["M9", 18.160, 76.420], ["M9", 18.160, 79.420], ["M9", 12.160, 67.420], ["M9", 12.160, 70.420], ["M9", 12.160, 73.420], ["M9", 12.160, 76.420], ["M9", 12.160, 79.420], ["M9", 18.160, 117.420], ["M9", 18.160, 120.420], ["M9", 18.160, 123.420], ["M9", 18.160, 126.420], ["M9", 18.160, 129.420], ["M9", 12.160, 117.420], ["M9", 12.160, 120.420], ["M9", 12.160, 123.420], ["M9", 12.160, 126.420], ["M9", 12.160, 129.420], ["M9", 18.160, 167.420], ["M9", 18.160, 170.420], ["M9", 18.160, 173.420], ["M9", 18.160, 176.420], ["M9", 18.160, 179.420], ["M9", 12.160, 167.420], ["M9", 12.160, 170.420], ["M9", 12.160, 173.420], ["M9", 12.160, 176.420], ["M9", 12.160, 179.420], ["M9", 18.160, 217.420], ["M9", 18.160, 220.420], ["M9", 18.160, 223.420], ["M9", 18.160, 226.420], ["M9", 18.160, 229.420], ["M9", 12.160, 217.420], ["M9", 12.160, 220.420], ["M9", 12.160, 223.420], ["M9", 12.160, 226.420], ["M9", 12.160, 229.420], ["M9", 18.160, 267.420], ["M9", 18.160, 270.420], ["M9", 18.160, 273.420], ["M9", 18.160, 276.420], ["M9", 18.160, 279.420], ["M9", 12.160, 267.420], ["M9", 12.160, 270.420], ["M9", 12.160, 273.420], ["M9", 12.160, 276.420], ["M9", 12.160, 279.420], ["M9", 42.160, 42.420], ["M9", 42.160, 45.420], ["M9", 42.160, 48.420], ["M9", 42.160, 51.420], ["M9", 42.160, 54.420], ["M9", 36.160, 42.420], ["M9", 36.160, 45.420], ["M9", 36.160, 48.420], ["M9", 36.160, 51.420], ["M9", 36.160, 54.420], ["M9", 42.160, 92.420], ["M9", 42.160, 95.420], ["M9", 42.160, 98.420], ["M9", 42.160, 101.420], ["M9", 42.160, 104.420], ["M9", 36.160, 92.420], ["M9", 36.160, 95.420], ["M9", 36.160, 98.420], ["M9", 36.160, 101.420], ["M9", 36.160, 104.420], ["M9", 42.160, 142.420], ["M9", 42.160, 145.420], ["M9", 42.160, 148.420], ["M9", 42.160, 151.420], ["M9", 42.160, 154.420], ["M9", 36.160, 142.420], ["M9", 36.160, 145.420], ["M9", 36.160, 148.420], ["M9", 36.160, 151.420], ["M9", 36.160, 154.420], ["M9", 42.160, 192.420], ["M9", 42.160, 195.420], ["M9", 42.160, 198.420], ["M9", 42.160, 201.420], ["M9", 42.160, 204.420], ["M9", 36.160, 192.420], ["M9", 36.160, 195.420], ["M9", 36.160, 198.420], ["M9", 36.160, 201.420], ["M9", 36.160, 204.420], ["M9", 42.160, 242.420], ["M9", 42.160, 245.420], ["M9", 42.160, 248.420], ["M9", 42.160, 251.420], ["M9", 42.160, 254.420], ["M9", 36.160, 242.420], ["M9", 36.160, 245.420], ["M9", 36.160, 248.420], ["M9", 36.160, 251.420], ["M9", 36.160, 254.420], ["M9", 42.160, 292.420], ["M9", 42.160, 295.420], ["M9", 42.160, 298.420], ["M9", 42.160, 301.420], ["M9", 42.160, 304.420], ["M9", 36.160, 292.420], ["M9", 36.160, 295.420], ["M9", 36.160, 298.420], ["M9", 36.160, 301.420], ["M9", 36.160, 304.420], ["M9", 72.160, 17.420], ["M9", 72.160, 20.420], ["M9", 72.160, 23.420], ["M9", 72.160, 26.420], ["M9", 72.160, 29.420], ["M9", 66.160, 17.420], ["M9", 66.160, 20.420], ["M9", 66.160, 23.420], ["M9", 66.160, 26.420], ["M9", 66.160, 29.420], ["M9", 60.160, 17.420], ["M9", 60.160, 20.420], ["M9", 60.160, 23.420], ["M9", 60.160, 26.420], ["M9", 60.160, 29.420], ["M9", 72.160, 67.420], ["M9", 72.160, 70.420], ["M9", 72.160, 73.420], ["M9", 72.160, 76.420], ["M9", 72.160, 79.420], ["M9", 66.160, 67.420], ["M9", 66.160, 70.420], ["M9", 66.160, 73.420], ["M9", 66.160, 76.420], ["M9", 66.160, 79.420], ["M9", 60.160, 67.420], ["M9", 60.160, 70.420], ["M9", 60.160, 73.420], ["M9", 60.160, 76.420], ["M9", 60.160, 79.420], ["M9", 72.160, 117.420], ["M9", 72.160, 120.420], ["M9", 72.160, 123.420], ["M9", 72.160, 126.420], ["M9", 72.160, 129.420], ["M9", 66.160, 117.420], ["M9", 66.160, 120.420], ["M9", 66.160, 123.420], ["M9", 66.160, 126.420], ["M9", 66.160, 129.420], ["M9", 60.160, 117.420], ["M9", 60.160, 120.420], ["M9", 60.160, 123.420], ["M9", 60.160, 126.420], ["M9", 60.160, 129.420], ["M9", 72.160, 167.420], ["M9", 72.160, 170.420], ["M9", 72.160, 173.420], ["M9", 72.160, 176.420], ["M9", 72.160, 179.420], ["M9", 66.160, 167.420], ["M9", 66.160, 170.420], ["M9", 66.160, 173.420], ["M9", 66.160, 176.420], ["M9", 66.160, 179.420], ["M9", 60.160, 167.420], ["M9", 60.160, 170.420], ["M9", 60.160, 173.420], ["M9", 60.160, 176.420], ["M9", 60.160, 179.420], ["M9", 72.160, 217.420], ["M9", 72.160, 220.420], ["M9", 72.160, 223.420], ["M9", 72.160, 226.420], ["M9", 72.160, 229.420], ["M9", 66.160, 217.420], ["M9", 66.160, 220.420], ["M9", 66.160, 223.420], ["M9", 66.160, 226.420], ["M9", 66.160, 229.420], ["M9", 60.160, 217.420], ["M9", 60.160, 220.420], ["M9", 60.160, 223.420], ["M9", 60.160, 226.420], ["M9", 60.160, 229.420], ["M9", 72.160, 267.420], ["M9", 72.160, 270.420], ["M9", 72.160, 273.420], ["M9", 72.160, 276.420], ["M9", 72.160, 279.420], ["M9", 66.160, 267.420], ["M9", 66.160, 270.420], ["M9", 66.160, 273.420], ["M9", 66.160, 276.420], ["M9", 66.160, 279.420], ["M9", 60.160, 267.420], ["M9", 60.160, 270.420], ["M9", 60.160, 273.420], ["M9", 60.160, 276.420], ["M9", 60.160, 279.420], ["M9", 96.160, 42.420], ["M9", 96.160, 45.420], ["M9", 96.160, 48.420], ["M9", 96.160, 51.420], ["M9", 96.160, 54.420], ["M9", 90.160, 42.420], ["M9", 90.160, 45.420], ["M9", 90.160, 48.420], ["M9", 90.160, 51.420], ["M9", 90.160, 54.420], ["M9", 84.160, 42.420], ["M9", 84.160, 45.420], ["M9", 84.160, 48.420], ["M9", 84.160, 51.420], ["M9", 84.160, 54.420], ["M9", 96.160, 92.420], ["M9", 96.160, 95.420], ["M9", 96.160, 98.420], ["M9", 96.160, 101.420], ["M9", 96.160, 104.420], ["M9", 90.160, 92.420], ["M9", 90.160, 95.420], ["M9", 90.160, 98.420], ["M9", 90.160, 101.420], ["M9", 90.160, 104.420], ["M9", 84.160, 92.420], ["M9", 84.160, 95.420], ["M9", 84.160, 98.420], ["M9", 84.160, 101.420], ["M9", 84.160, 104.420], ["M9", 96.160, 142.420], ["M9", 96.160, 145.420], ["M9", 96.160, 148.420], ["M9", 96.160, 151.420], ["M9", 96.160, 154.420], ["M9", 90.160, 142.420], ["M9", 90.160, 145.420], ["M9", 90.160, 148.420], ["M9", 90.160, 151.420], ["M9", 90.160, 154.420], ["M9", 84.160, 142.420], ["M9", 84.160, 145.420], ["M9", 84.160, 148.420], ["M9", 84.160, 151.420], ["M9", 84.160, 154.420], ["M9", 96.160, 192.420], ["M9", 96.160, 195.420], ["M9", 96.160, 198.420], ["M9", 96.160, 201.420], ["M9", 96.160, 204.420], ["M9", 90.160, 192.420], ["M9", 90.160, 195.420], ["M9", 90.160, 198.420], ["M9", 90.160, 201.420], ["M9", 90.160, 204.420], ["M9", 84.160, 192.420], ["M9", 84.160, 195.420], ["M9", 84.160, 198.420], ["M9", 84.160, 201.420], ["M9", 84.160, 204.420], ["M9", 96.160, 242.420], ["M9", 96.160, 245.420], ["M9", 96.160, 248.420], ["M9", 96.160, 251.420], ["M9", 96.160, 254.420], ["M9", 90.160, 242.420], ["M9", 90.160, 245.420], ["M9", 90.160, 248.420], ["M9", 90.160, 251.420], ["M9", 90.160, 254.420], ["M9", 84.160, 242.420], ["M9", 84.160, 245.420], ["M9", 84.160, 248.420], ["M9", 84.160, 251.420], ["M9", 84.160, 254.420], ["M9", 96.160, 292.420], ["M9", 96.160, 295.420], ["M9", 96.160, 298.420], ["M9", 96.160, 301.420], ["M9", 96.160, 304.420], ["M9", 90.160, 292.420], ["M9", 90.160, 295.420], ["M9", 90.160, 298.420], ["M9", 90.160, 301.420], ["M9", 90.160, 304.420], ["M9", 84.160, 292.420], ["M9", 84.160, 295.420], ["M9", 84.160, 298.420], ["M9", 84.160, 301.420], ["M9", 84.160, 304.420], ["M9", 120.160, 17.420], ["M9", 120.160, 20.420], ["M9", 120.160, 23.420], ["M9", 120.160, 26.420], ["M9", 120.160, 29.420], ["M9", 114.160, 17.420], ["M9", 114.160, 20.420], ["M9", 114.160, 23.420], ["M9", 114.160, 26.420], ["M9", 114.160, 29.420], ["M9", 108.160, 17.420], ["M9", 108.160, 20.420], ["M9", 108.160, 23.420], ["M9", 108.160, 26.420], ["M9", 108.160, 29.420], ["M9", 120.160, 67.420], ["M9", 120.160, 70.420], ["M9", 120.160, 73.420], ["M9", 120.160, 76.420], ["M9", 120.160, 79.420], ["M9", 114.160, 67.420], ["M9", 114.160, 70.420], ["M9", 114.160, 73.420], ["M9", 114.160, 76.420], ["M9", 114.160, 79.420], ["M9", 108.160, 67.420], ["M9", 108.160, 70.420], ["M9", 108.160, 73.420], ["M9", 108.160, 76.420], ["M9", 108.160, 79.420], ["M9", 120.160, 117.420], ["M9", 120.160, 120.420], ["M9", 120.160, 123.420], ["M9", 120.160, 126.420], ["M9", 120.160, 129.420], ["M9", 114.160, 117.420], ["M9", 114.160, 120.420], ["M9", 114.160, 123.420], ["M9", 114.160, 126.420], ["M9", 114.160, 129.420], ["M9", 108.160, 117.420], ["M9", 108.160, 120.420], ["M9", 108.160, 123.420], ["M9", 108.160, 126.420], ["M9", 108.160, 129.420], ["M9", 120.160, 167.420], ["M9", 120.160, 170.420], ["M9", 120.160, 173.420], ["M9", 120.160, 176.420], ["M9", 120.160, 179.420], ["M9", 114.160, 167.420], ["M9", 114.160, 170.420], ["M9", 114.160, 173.420], ["M9", 114.160, 176.420], ["M9", 114.160, 179.420], ["M9", 108.160, 167.420], ["M9", 108.160, 170.420], ["M9", 108.160, 173.420], ["M9", 108.160, 176.420], ["M9", 108.160, 179.420], ["M9", 120.160, 217.420], ["M9", 120.160, 220.420], ["M9", 120.160, 223.420], ["M9", 120.160, 226.420], ["M9", 120.160, 229.420], ["M9", 114.160, 217.420], ["M9", 114.160, 220.420], ["M9", 114.160, 223.420], ["M9", 114.160, 226.420], ["M9", 114.160, 229.420], ["M9", 108.160, 217.420], ["M9", 108.160, 220.420], ["M9", 108.160, 223.420], ["M9", 108.160, 226.420], ["M9", 108.160, 229.420], ["M9", 120.160, 267.420], ["M9", 120.160, 270.420], ["M9", 120.160, 273.420], ["M9", 120.160, 276.420], ["M9", 120.160, 279.420], ["M9", 114.160, 267.420], ["M9", 114.160, 270.420], ["M9", 114.160, 273.420], ["M9", 114.160, 276.420], ["M9", 114.160, 279.420], ["M9", 108.160, 267.420], ["M9", 108.160, 270.420], ["M9", 108.160, 273.420], ["M9", 108.160, 276.420], ["M9", 108.160, 279.420], ["M9", 144.160, 42.420], ["M9", 144.160, 45.420], ["M9", 144.160, 48.420], ["M9", 144.160, 51.420], ["M9", 144.160, 54.420], ["M9", 138.160, 42.420], ["M9", 138.160, 45.420], ["M9", 138.160, 48.420], ["M9", 138.160, 51.420], ["M9", 138.160, 54.420], ["M9", 132.160, 42.420], ["M9", 132.160, 45.420], ["M9", 132.160, 48.420], ["M9", 132.160, 51.420], ["M9", 132.160, 54.420], ["M9", 144.160, 92.420], ["M9", 144.160, 95.420], ["M9", 144.160, 98.420], ["M9", 144.160, 101.420], ["M9", 144.160, 104.420], ["M9", 138.160, 92.420], ["M9", 138.160, 95.420], ["M9", 138.160, 98.420], ["M9", 138.160, 101.420], ["M9", 138.160, 104.420], ["M9", 132.160, 92.420], ["M9", 132.160, 95.420], ["M9", 132.160, 98.420], ["M9", 132.160, 101.420], ["M9", 132.160, 104.420], ["M9", 144.160, 142.420], ["M9", 144.160, 145.420], ["M9", 144.160, 148.420], ["M9", 144.160, 151.420], ["M9", 144.160, 154.420], ["M9", 138.160, 142.420], ["M9", 138.160, 145.420], ["M9", 138.160, 148.420], ["M9", 138.160, 151.420], ["M9", 138.160, 154.420], ["M9", 132.160, 142.420], ["M9", 132.160, 145.420], ["M9", 132.160, 148.420], ["M9", 132.160, 151.420], ["M9", 132.160, 154.420], ["M9", 144.160, 192.420], ["M9", 144.160, 195.420], ["M9", 144.160, 198.420], ["M9", 144.160, 201.420], ["M9", 144.160, 204.420], ["M9", 138.160, 192.420], ["M9", 138.160, 195.420], ["M9", 138.160, 198.420], ["M9", 138.160, 201.420], ["M9", 138.160, 204.420], ["M9", 132.160, 192.420], ["M9", 132.160, 195.420], ["M9", 132.160, 198.420], ["M9", 132.160, 201.420], ["M9", 132.160, 204.420], ["M9", 144.160, 242.420], ["M9", 144.160, 245.420], ["M9", 144.160, 248.420], ["M9", 144.160, 251.420], ["M9", 144.160, 254.420], ["M9", 138.160, 242.420], ["M9", 138.160, 245.420], ["M9", 138.160, 248.420], ["M9", 138.160, 251.420], ["M9", 138.160, 254.420], ["M9", 132.160, 242.420], ["M9", 132.160, 245.420], ["M9", 132.160, 248.420], ["M9", 132.160, 251.420], ["M9", 132.160, 254.420], ["M9", 144.160, 292.420], ["M9", 144.160, 295.420], ["M9", 144.160, 298.420], ["M9", 144.160, 301.420], ["M9", 144.160, 304.420], ["M9", 138.160, 292.420], ["M9", 138.160, 295.420], ["M9", 138.160, 298.420], ["M9", 138.160, 301.420], ["M9", 138.160, 304.420], ["M9", 132.160, 292.420], ["M9", 132.160, 295.420], ["M9", 132.160, 298.420], ["M9", 132.160, 301.420], ["M9", 132.160, 304.420]]
-sources.VSS = [["M9", 21.160, 42.420], ["M9", 21.160, 45.420], ["M9", 21.160, 48.420], ["M9", 21.160, 51.420], ["M9", 21.160, 54.420], ["M9", 15.160, 42.420], ["M9", 15.160, 45.420], ["M9", 15.160, 48.420], ["M9", 15.160, 51.420], ["M9", 15.160, 54.420], ["M9", 9.160, 42.420], ["M9", 9.160, 45.420], ["M9", 9.160, 48.420], ["M9", 9.160, 51.420], ["M9", 9.160, 54.420], ["M9", 21.160, 92.420], ["M9", 21.160, 95.420], ["M9", 21.160, 98.420], ["M9", 21.160, 101.420], ["M9", 21.160, 104.420], ["M9", 15.160, 92.420], ["M9", 15.160, 95.420], ["M9", 15.160, 98.420], ["M9", 15.160, 101.420], ["M9", 15.160, 104.420], ["M9", 9.160, 92.420], ["M9", 9.160, 95.420], ["M9", 9.160, 98.420], ["M9", 9.160, 101.420], ["M9", 9.160, 104.420], ["M9", 21.160, 142.420], ["M9", 21.160, 145.420], ["M9", 21.160, 148.420], ["M9", 21.160, 151.420], ["M9", 21.160, 154.420], ["M9", 15.160, 142.420], ["M9", 15.160, 145.420], ["M9", 15.160, 148.420], ["M9", 15.160, 151.420], ["M9", 15.160, 154.420], ["M9", 9.160, 142.420], ["M9", 9.160, 145.420], ["M9", 9.160, 148.420], ["M9", 9.160, 151.420], ["M9", 9.160, 154.420], ["M9", 21.160, 192.420], ["M9", 21.160, 195.420], ["M9", 21.160, 198.420], ["M9", 21.160, 201.420], ["M9", 21.160, 204.420], ["M9", 15.160, 192.420], ["M9", 15.160, 195.420], ["M9", 15.160, 198.420], ["M9", 15.160, 201.420], ["M9", 15.160, 204.420], ["M9", 9.160, 192.420], ["M9", 9.160, 195.420], ["M9", 9.160, 198.420], ["M9", 9.160, 201.420], ["M9", 9.160, 204.420], ["M9", 21.160, 242.420], ["M9", 21.160, 245.420], ["M9", 21.160, 248.420], ["M9", 21.160, 251.420], ["M9", 21.160, 254.420], ["M9", 15.160, 242.420], ["M9", 15.160, 245.420], ["M9", 15.160, 248.420], ["M9", 15.160, 251.420], ["M9", 15.160, 254.420], ["M9", 9.160, 242.420], ["M9", 9.160, 245.420], ["M9", 9.160, 248.420], ["M9", 9.160, 251.420], ["M9", 9.160, 254.420], ["M9", 21.160, 292.420], ["M9", 21.160, 295.420], ["M9", 21.160, 298.420], ["M9", 21.160, 301.420], ["M9", 21.160, 304.420], ["M9", 15.160, 292.420], ["M9", 15.160, 295.420], ["M9", 15.160, 298.420], ["M9", 15.160, 301.420], ["M9", 15.160, 304.420], ["M9", 9.160, 292.420], ["M9", 9.160, 295.420], ["M9", 9.160, 298.420], ["M9", 9.160, 301.420], ["M9", 9.160, 304.420], ["M9", 45.160, 17.420], ["M9", 45.160, 20.420], ["M9", 45.160, 23.420], ["M9", 45.160, 26.420], ["M9", 45.160, 29.420], ["M9", 39.160, 17.420], ["M9", 39.160, 20.420], ["M9", 39.160, 23.420], ["M9", 39.160, 26.420], ["M9", 39.160, 29.420], ["M9", 33.160, 17.420], ["M9", 33.160, 20.420], ["M9", 33.160, 23.420], ["M9", 33.160, 26.420], ["M9", 33.160, 29.420], ["M9", 45.160, 67.420], ["M9", 45.160, 70.420], ["M9", 45.160, 73.420], ["M9", 45.160, 76.420], ["M9", 45.160, 79.420], ["M9", 39.160, 67.420], ["M9", 39.160, 70.420], ["M9", 39.160, 73.420], ["M9", 39.160, 76.420], ["M9", 39.160, 79.420], ["M9", 33.160, 67.420], ["M9", 33.160, 70.420], ["M9", 33.160, 73.420], ["M9", 33.160, 76.420], ["M9", 33.160, 79.420], ["M9", 45.160, 117.420], ["M9", 45.160, 120.420], ["M9", 45.160, 123.420], ["M9", 45.160, 126.420], ["M9", 45.160, 129.420], ["M9", 39.160, 117.420], ["M9", 39.160, 120.420], ["M9", 39.160, 123.420], ["M9", 39.160, 126.420], ["M9", 39.160, 129.420], ["M9", 33.160, 117.420], ["M9", 33.160, 120.420], ["M9", 33.160, 123.420], ["M9", 33.160, 126.420], ["M9", 33.160, 129.420], ["M9", 45.160, 167.420], ["M9", 45.160, 170.420], ["M9", 45.160, 173.420], ["M9", 45.160, 176.420], ["M9", 45.160, 179.420], ["M9", 39.160, 167.420], ["M9", 39.160, 170.420], ["M9", 39.160, 173.420], ["M9", 39.160, 176.420], ["M9", 39.160, 179.420], ["M9", 33.160, 167.420], ["M9", 33.160, 170.420], ["M9", 33.160, 173.420], ["M9", 33.160, 176.420], ["M9", 33.160, 179.420], ["M9", 45.160, 217.420], ["M9", 45.160, 220.420], ["M9", 45.160, 223.420], ["M9", 45.160, 226.420], ["M9", 45.160, 229.420], ["M9", 39.160, 217.420], ["M9", 39.160, 220.420], ["M9", 39.160, 223.420], ["M9", 39.160, 226.420], ["M9", 39.160, 229.420], ["M9", 33.160, 217.420], ["M9", 33.160, 220.420], ["M9", 33.160, 223.420], ["M9", 33.160, 226.420], ["M9", 33.160, 229.420], ["M9", 45.160, 267.420], ["M9", 45.160, 270.420], ["M9", 45.160, 273.420], ["M9", 45.160, 276.420], ["M9", 45.160, 279.420], ["M9", 39.160, 267.420], ["M9", 39.160, 270.420], ["M9", 39.160, 273.420], ["M9", 39.160, 276.420], ["M9", 39.160, 279.420], ["M9", 33.160, 267.420], ["M9", 33.160, 270.420], ["M9", 33.160, 273.420], ["M9", 33.160, 276.420], ["M9", 33.160, 279.420], ["M9", 69.160, 42.420], ["M9", 69.160, 45.420], ["M9", 69.160, 48.420], ["M9", 69.160, 51.420], ["M9", 69.160, 54.420], ["M9", 63.160, 42.420], ["M9", 63.160, 45.420], ["M9", 63.160, 48.420], ["M9", 63.160, 51.420], ["M9", 63.160, 54.420], ["M9", 57.160, 42.420], ["M9", 57.160, 45.420], ["M9", 57.160, 48.420], ["M9", 57.160, 51.420], ["M9", 57.160, 54.420], ["M9", 69.160, 92.420], ["M9", 69.160, 95.420], ["M9", 69.160, 98.420], ["M9", 69.160, 101.420], ["M9", 69.160, 104.420], ["M9", 63.160, 92.420], ["M9", 63.160, 95.420], ["M9", 63.160, 98.420], ["M9", 63.160, 101.420], ["M9", 63.160, 104.420], ["M9", 57.160, 92.420], ["M9", 57.160, 95.420], ["M9", 57.160, 98.420], ["M9", 57.160, 101.420], ["M9", 57.160, 104.420], ["M9", 69.160, 142.420], ["M9", 69.160, 145.420], ["M9", 69.160, 148.420], ["M9", 69.160, 151.420], ["M9", 69.160, 154.420], ["M9", 63.160, 142.420], ["M9", 63.160, 145.420], ["M9", 63.160, 148.420], ["M9", 63.160, 151.420], ["M9", 63.160, 154.420], ["M9", 57.160, 142.420], ["M9", 57.160, 145.420], ["M9", 57.160, 148.420], ["M9", 57.160, 151.420], ["M9", 57.160, 154.420], ["M9", 69.160, 192.420], ["M9", 69.160, 195.420], ["M9", 69.160, 198.420], ["M9", 69.160, 201.420], ["M9", 69.160, 204.420], ["M9", 63.160, 192.420], ["M9", 63.160, 195.420], ["M9", 63.160, 198.420], ["M9", 63.160, 201.420], ["M9", 63.160, 204.420], ["M9", 57.160, 192.420], ["M9", 57.160, 195.420], ["M9", 57.160, 198.420], ["M9", 57.160, 201.420], ["M9", 57.160, 204.420], ["M9", 69.160, 242.420], ["M9", 69.160, 245.420], ["M9", 69.160, 248.420], ["M9", 69.160, 251.420], ["M9", 69.160, 254.420], ["M9", 63.160, 242.420], ["M9", 63.160, 245.420], ["M9", 63.160, 248.420], ["M9", 63.160, 251.420], ["M9", 63.160, 254.420], ["M9", 57.160, 242.420], ["M9", 57.160, 245.420], ["M9", 57.160, 248.420], ["M9", 57.160, 251.420], ["M9", 57.160, 254.420], ["M9", 69.160, 292.420], ["M9", 69.160, 295.420], ["M9", 69.160, 298.420], ["M9", 69.160, 301.420], ["M9", 69.160, 304.420], ["M9", 63.160, 292.420], ["M9", 63.160, 295.420], ["M9", 63.160, 298.420], ["M9", 63.160, 301.420], ["M9", 63.160, 304.420], ["M9", 57.160, 292.420], ["M9", 57.160, 295.420], ["M9", 57.160, 298.420], ["M9", 57.160, 301.420], ["M9", 57.160, 304.420], ["M9", 93.160, 17.420], ["M9", 93.160, 20.420], ["M9", 93.160, 23.420], ["M9", 93.160, 26.420], ["M9", 93.160, 29.420], ["M9", 87.160, 17.420], ["M9", 87.160, 20.420], ["M9", 87.160, 23.420], ["M9", 87.160, 26.420], ["M9", 87.160, 29.420], ["M9", 93.160, 67.420], ["M9", 93.160, 70.420], ["M9", 93.160, 73.420], ["M9", 93.160, 76.420], ["M9", 93.160, 79.420], ["M9", 87.160, 67.420], ["M9", 87.160, 70.420], ["M9", 87.160, 73.420], ["M9", 87.160, 76.420], ["M9", 87.160, 79.420], ["M9", 93.160, 117.420], ["M9", 93.160, 120.420], ["M9", 93.160, 123.420], ["M9", 93.160, 126.420], ["M9", 93.160, 129.420], ["M9", 87.160, 117.420], ["M9", 87.160, 120.420], ["M9", 87.160, 123.420], ["M9", 87.160, 126.420], ["M9", 87.160, 129.420], ["M9", 93.160, 167.420], ["M9", 93.160, 170.420], ["M9", 93.160, 173.420], ["M9", 93.160, 176.420], ["M9", 93.160, 179.420], ["M9", 87.160, 167.420], ["M9", 87.160, 170.420], ["M9", 87.160, 173.420], ["M9", 87.160, 176.420], ["M9", 87.160, 179.420], ["M9", 93.160, 217.420], ["M9", 93.160, 220.420], ["M9", 93.160, 223.420], ["M9", 93.160, 226.420], ["M9", 93.160, 229.420], ["M9", 87.160, 217.420], ["M9", 87.160, 220.420], ["M9", 87.160, 223.420], ["M9", 87.160, 226.420], ["M9", 87.160, 229.420], ["M9", 93.160, 267.420], ["M9", 93.160, 270.420], ["M9", 93.160, 273.420], ["M9", 93.160, 276.420], ["M9", 93.160, 279.420], ["M9", 87.160, 267.420], ["M9", 87.160, 270.420], ["M9", 87.160, 273.420], ["M9", 87.160, 276.420], ["M9", 87.160, 279.420], ["M9", 117.160, 42.420], ["M9", 117.160, 45.420], ["M9", 117.160, 48.420], ["M9", 117.160, 51.420], ["M9", 117.160, 54.420], ["M9", 111.160, 42.420], ["M9", 111.160, 45.420], ["M9", 111.160, 48.420], ["M9", 111.160, 51.420], ["M9", 111.160, 54.420], ["M9", 117.160, 92.420], ["M9", 117.160, 95.420], ["M9", 117.160, 98.420], ["M9", 117.160, 101.420], ["M9", 117.160, 104.420], ["M9", 111.160, 92.420], ["M9", 111.160, 95.420], ["M9", 111.160, 98.420], ["M9", 111.160, 101.420], ["M9", 111.160, 104.420], ["M9", 117.160, 142.420], ["M9", 117.160, 145.420], ["M9", 117.160, 148.420], ["M9", 117.160, 151.420], ["M9", 117.160, 154.420], ["M9", 111.160, 142.420], ["M9", 111.160, 145.420], ["M9", 111.160, 148.420], ["M9", 111.160, 151.420], ["M9", 111.160, 154.420], ["M9", 117.160, 192.420], ["M9", 117.160, 195.420], ["M9", 117.160, 198.420], ["M9", 117.160, 201.420], ["M9", 117.160, 204.420], ["M9", 111.160, 192.420], ["M9", 111.160, 195.420], ["M9", 111.160, 198.420], ["M9", 111.160, 201.420], ["M9", 111.160, 204.420], ["M9", 117.160, 242.420], ["M9", 117.160, 245.420], ["M9", 117.160, 248.420], ["M9", 117.160, 251.420], ["M9", 117.160, 254.420], ["M9", 111.160, 242.420], ["M9", 111.160, 245.420], ["M9", 111.160, 248.420], ["M9", 111.160, 251.420], ["M9", 111.160, 254.420], ["M9", 117.160, 292.420], ["M9", 117.160, 295.420], ["M9", 117.160, 298.420], ["M9", 117.160, 301.420], ["M9", 117.160, 304.420], ["M9", 111.160, 292.420], ["M9", 111.160, 295.420], ["M9", 111.160, 298.420], ["M9", 111.160, 301.420], ["M9", 111.160, 304.420], ["M9", 147.160, 17.420], ["M9", 147.160, 20.420], ["M9", 147.160, 23.420], ["M9", 147.160, 26.420], ["M9", 147.160, 29.420], ["M9", 141.160, 17.420], ["M9", 141.160, 20.420], ["M9", 141.160, 23.420], ["M9", 141.160, 26.420], ["M9", 141.160, 29.420], ["M9", 135.160, 17.420], ["M9", 135.160, 20.420], ["M9", 135.160, 23.420], ["M9", 135.160, 26.420], ["M9", 135.160, 29.420], ["M9", 147.160, 67.420], ["M9", 147.160, 70.420], ["M9", 147.160, 73.420], ["M9", 147.160, 76.420], ["M9", 147.160, 79.420], ["M9", 141.160, 67.420], ["M9", 141.160, 70.420], ["M9", 141.160, 73.420], ["M9", 141.160, 76.420], ["M9", 141.160, 79.420], ["M9", 135.160, 67.420], ["M9", 135.160, 70.420], ["M9", 135.160, 73.420], ["M9", 135.160, 76.420], ["M9", 135.160, 79.420], ["M9", 147.160, 117.420], ["M9", 147.160, 120.420], ["M9", 147.160, 123.420], ["M9", 147.160, 126.420], ["M9", 147.160, 129.420], ["M9", 141.160, 117.420], ["M9", 141.160, 120.420], ["M9", 141.160, 123.420], ["M9", 141.160, 126.420], ["M9", 141.160, 129.420], ["M9", 135.160, 117.420], ["M9", 135.160, 120.420], ["M9", 135.160, 123.420], ["M9", 135.160, 126.420], ["M9", 135.160, 129.420], ["M9", 147.160, 167.420], ["M9", 147.160, 170.420], ["M9", 147.160, 173.420], ["M9", 147.160, 176.420], ["M9", 147.160, 179.420], ["M9", 141.160, 167.420], ["M9", 141.160, 170.420], ["M9", 141.160, 173.420], ["M9", 141.160, 176.420], ["M9", 141.160, 179.420], ["M9", 135.160, 167.420], ["M9", 135.160, 170.420], ["M9", 135.160, 173.420], ["M9", 135.160, 176.420], ["M9", 135.160, 179.420], ["M9", 147.160, 217.420], ["M9", 147.160, 220.420], ["M9", 147.160, 223.420], ["M9", 147.160, 226.420], ["M9", 147.160, 229.420], ["M9", 141.160, 217.420], ["M9", 141.160, 220.420], ["M9", 141.160, 223.420], ["M9", 141.160, 226.420], ["M9", 141.160, 229.420], ["M9", 135.160, 217.420], ["M9", 135.160, 220.420], ["M9", 135.160, 223.420], ["M9", 135.160, 226.420], ["M9", 135.160, 229.420], ["M9", 147.160, 267.420], ["M9", 147.160, 270.420], ["M9", 147.160, 273.420], ["M9", 147.160, 276.420], ["M9", 147.160, 279.420], ["M9", 141.160, 267.420], ["M9", 141.160, 270.420], ["M9", 141.160, 273.420], ["M9", 141.160, 276.420], ["M9", 141.160, 279.420], ["M9", 135.160, 267.420], ["M9", 135.160, 270.420], ["M9", 135.160, 273.420], ["M9", 135.160, 276.420], ["M9", 135.160, 279.420]]
+sources.VDD = [["M9", 30.160, 8.270], ["M9", 30.160, 11.270], ["M9", 30.160, 14.270], ["M9", 30.160, 17.270], ["M9", 30.160, 20.270], ["M9", 24.160, 8.270], ["M9", 24.160, 11.270], ["M9", 24.160, 14.270], ["M9", 24.160, 17.270], ["M9", 24.160, 20.270], ["M9", 18.160, 8.270], ["M9", 18.160, 11.270], ["M9", 18.160, 14.270], ["M9", 18.160, 17.270], ["M9", 18.160, 20.270], ["M9", 30.160, 58.270], ["M9", 30.160, 61.270], ["M9", 30.160, 64.270], ["M9", 30.160, 67.270], ["M9", 30.160, 70.270], ["M9", 24.160, 58.270], ["M9", 24.160, 61.270], ["M9", 24.160, 64.270], ["M9", 24.160, 67.270], ["M9", 24.160, 70.270], ["M9", 18.160, 58.270], ["M9", 18.160, 61.270], ["M9", 18.160, 64.270], ["M9", 18.160, 67.270], ["M9", 18.160, 70.270], ["M9", 30.160, 108.270], ["M9", 30.160, 111.270], ["M9", 30.160, 114.270], ["M9", 30.160, 117.270], ["M9", 30.160, 120.270], ["M9", 24.160, 108.270], ["M9", 24.160, 111.270], ["M9", 24.160, 114.270], ["M9", 24.160, 117.270], ["M9", 24.160, 120.270], ["M9", 18.160, 108.270], ["M9", 18.160, 111.270], ["M9", 18.160, 114.270], ["M9", 18.160, 117.270], ["M9", 18.160, 120.270], ["M9", 30.160, 158.270], ["M9", 30.160, 161.270], ["M9", 30.160, 164.270], ["M9", 30.160, 167.270], ["M9", 30.160, 170.270], ["M9", 24.160, 158.270], ["M9", 24.160, 161.270], ["M9", 24.160, 164.270], ["M9", 24.160, 167.270], ["M9", 24.160, 170.270], ["M9", 18.160, 158.270], ["M9", 18.160, 161.270], ["M9", 18.160, 164.270], ["M9", 18.160, 167.270], ["M9", 18.160, 170.270], ["M9", 30.160, 208.270], ["M9", 30.160, 211.270], ["M9", 30.160, 214.270], ["M9", 30.160, 217.270], ["M9", 30.160, 220.270], ["M9", 24.160, 208.270], ["M9", 24.160, 211.270], ["M9", 24.160, 214.270], ["M9", 24.160, 217.270], ["M9", 24.160, 220.270], ["M9", 18.160, 208.270], ["M9", 18.160, 211.270], ["M9", 18.160, 214.270], ["M9", 18.160, 217.270], ["M9", 18.160, 220.270], ["M9", 30.160, 258.270], ["M9", 30.160, 261.270], ["M9", 30.160, 264.270], ["M9", 30.160, 267.270], ["M9", 30.160, 270.270], ["M9", 24.160, 258.270], ["M9", 24.160, 261.270], ["M9", 24.160, 264.270], ["M9", 24.160, 267.270], ["M9", 24.160, 270.270], ["M9", 18.160, 258.270], ["M9", 18.160, 261.270], ["M9", 18.160, 264.270], ["M9", 18.160, 267.270], ["M9", 18.160, 270.270], ["M9", 30.160, 308.270], ["M9", 30.160, 311.270], ["M9", 30.160, 314.270], ["M9", 30.160, 317.270], ["M9", 30.160, 320.270], ["M9", 24.160, 308.270], ["M9", 24.160, 311.270], ["M9", 24.160, 314.270], ["M9", 24.160, 317.270], ["M9", 24.160, 320.270], ["M9", 18.160, 308.270], ["M9", 18.160, 311.270], ["M9", 18.160, 314.270], ["M9", 18.160, 317.270], ["M9", 18.160, 320.270], ["M9", 30.160, 358.270], ["M9", 30.160, 361.270], ["M9", 30.160, 364.270], ["M9", 30.160, 367.270], ["M9", 30.160, 370.270], ["M9", 24.160, 358.270], ["M9", 24.160, 361.270], ["M9", 24.160, 364.270], ["M9", 24.160, 367.270], ["M9", 24.160, 370.270], ["M9", 18.160, 358.270], ["M9", 18.160, 361.270], ["M9", 18.160, 364.270], ["M9", 18.160, 367.270], ["M9", 18.160, 370.270], ["M9", 54.160, 33.270], ["M9", 54.160, 36.270], ["M9", 54.160, 39.270], ["M9", 54.160, 42.270], ["M9", 54.160, 45.270], ["M9", 48.160, 33.270], ["M9", 48.160, 36.270], ["M9", 48.160, 39.270], ["M9", 48.160, 42.270], ["M9", 48.160, 45.270], ["M9", 42.160, 33.270], ["M9", 42.160, 36.270], ["M9", 42.160, 39.270], ["M9", 42.160, 42.270], ["M9", 42.160, 45.270], ["M9", 54.160, 83.270], ["M9", 54.160, 86.270], ["M9", 54.160, 89.270], ["M9", 54.160, 92.270], ["M9", 54.160, 95.270], ["M9", 48.160, 83.270], ["M9", 48.160, 86.270], ["M9", 48.160, 89.270], ["M9", 48.160, 92.270], ["M9", 48.160, 95.270], ["M9", 42.160, 83.270], ["M9", 42.160, 86.270], ["M9", 42.160, 89.270], ["M9", 42.160, 92.270], ["M9", 42.160, 95.270], ["M9", 54.160, 133.270], ["M9", 54.160, 136.270], ["M9", 54.160, 139.270], ["M9", 54.160, 142.270], ["M9", 54.160, 145.270], ["M9", 48.160, 133.270], ["M9", 48.160, 136.270], ["M9", 48.160, 139.270], ["M9", 48.160, 142.270], ["M9", 48.160, 145.270], ["M9", 42.160, 133.270], ["M9", 42.160, 136.270], ["M9", 42.160, 139.270], ["M9", 42.160, 142.270], ["M9", 42.160, 145.270], ["M9", 54.160, 183.270], ["M9", 54.160, 186.270], ["M9", 54.160, 189.270], ["M9", 54.160, 192.270], ["M9", 54.160, 195.270], ["M9", 48.160, 183.270], ["M9", 48.160, 186.270], ["M9", 48.160, 189.270], ["M9", 48.160, 192.270], ["M9", 48.160, 195.270], ["M9", 42.160, 183.270], ["M9", 42.160, 186.270], ["M9", 42.160, 189.270], ["M9", 42.160, 192.270], ["M9", 42.160, 195.270], ["M9", 54.160, 233.270], ["M9", 54.160, 236.270], ["M9", 54.160, 239.270], ["M9", 54.160, 242.270], ["M9", 54.160, 245.270], ["M9", 48.160, 233.270], ["M9", 48.160, 236.270], ["M9", 48.160, 239.270], ["M9", 48.160, 242.270], ["M9", 48.160, 245.270], ["M9", 42.160, 233.270], ["M9", 42.160, 236.270], ["M9", 42.160, 239.270], ["M9", 42.160, 242.270], ["M9", 42.160, 245.270], ["M9", 54.160, 283.270], ["M9", 54.160, 286.270], ["M9", 54.160, 289.270], ["M9", 54.160, 292.270], ["M9", 54.160, 295.270], ["M9", 48.160, 283.270], ["M9", 48.160, 286.270], ["M9", 48.160, 289.270], ["M9", 48.160, 292.270], ["M9", 48.160, 295.270], ["M9", 42.160, 283.270], ["M9", 42.160, 286.270], ["M9", 42.160, 289.270], ["M9", 42.160, 292.270], ["M9", 42.160, 295.270], ["M9", 54.160, 333.270], ["M9", 54.160, 336.270], ["M9", 54.160, 339.270], ["M9", 54.160, 342.270], ["M9", 54.160, 345.270], ["M9", 48.160, 333.270], ["M9", 48.160, 336.270], ["M9", 48.160, 339.270], ["M9", 48.160, 342.270], ["M9", 48.160, 345.270], ["M9", 42.160, 333.270], ["M9", 42.160, 336.270], ["M9", 42.160, 339.270], ["M9", 42.160, 342.270], ["M9", 42.160, 345.270], ["M9", 78.160, 8.270], ["M9", 78.160, 11.270], ["M9", 78.160, 14.270], ["M9", 78.160, 17.270], ["M9", 78.160, 20.270], ["M9", 72.160, 8.270], ["M9", 72.160, 11.270], ["M9", 72.160, 14.270], ["M9", 72.160, 17.270], ["M9", 72.160, 20.270], ["M9", 66.160, 8.270], ["M9", 66.160, 11.270], ["M9", 66.160, 14.270], ["M9", 66.160, 17.270], ["M9", 66.160, 20.270], ["M9", 78.160, 58.270], ["M9", 78.160, 61.270], ["M9", 78.160, 64.270], ["M9", 78.160, 67.270], ["M9", 78.160, 70.270], ["M9", 72.160, 58.270], ["M9", 72.160, 61.270], ["M9", 72.160, 64.270], ["M9", 72.160, 67.270], ["M9", 72.160, 70.270], ["M9", 66.160, 58.270], ["M9", 66.160, 61.270], ["M9", 66.160, 64.270], ["M9", 66.160, 67.270], ["M9", 66.160, 70.270], ["M9", 78.160, 108.270], ["M9", 78.160, 111.270], ["M9", 78.160, 114.270], ["M9", 78.160, 117.270], ["M9", 78.160, 120.270], ["M9", 72.160, 108.270], ["M9", 72.160, 111.270], ["M9", 72.160, 114.270], ["M9", 72.160, 117.270], ["M9", 72.160, 120.270], ["M9", 66.160, 108.270], ["M9", 66.160, 111.270], ["M9", 66.160, 114.270], ["M9", 66.160, 117.270], ["M9", 66.160, 120.270], ["M9", 78.160, 158.270], ["M9", 78.160, 161.270], ["M9", 78.160, 164.270], ["M9", 78.160, 167.270], ["M9", 78.160, 170.270], ["M9", 72.160, 158.270], ["M9", 72.160, 161.270], ["M9", 72.160, 164.270], ["M9", 72.160, 167.270], ["M9", 72.160, 170.270], ["M9", 66.160, 158.270], ["M9", 66.160, 161.270], ["M9", 66.160, 164.270], ["M9", 66.160, 167.270], ["M9", 66.160, 170.270], ["M9", 78.160, 208.270], ["M9", 78.160, 211.270], ["M9", 78.160, 214.270], ["M9", 78.160, 217.270], ["M9", 78.160, 220.270], ["M9", 72.160, 208.270], ["M9", 72.160, 211.270], ["M9", 72.160, 214.270], ["M9", 72.160, 217.270], ["M9", 72.160, 220.270], ["M9", 66.160, 208.270], ["M9", 66.160, 211.270], ["M9", 66.160, 214.270], ["M9", 66.160, 217.270], ["M9", 66.160, 220.270], ["M9", 78.160, 258.270], ["M9", 78.160, 261.270], ["M9", 78.160, 264.270], ["M9", 78.160, 267.270], ["M9", 78.160, 270.270], ["M9", 72.160, 258.270], ["M9", 72.160, 261.270], ["M9", 72.160, 264.270], ["M9", 72.160, 267.270], ["M9", 72.160, 270.270], ["M9", 66.160, 258.270], ["M9", 66.160, 261.270], ["M9", 66.160, 264.270], ["M9", 66.160, 267.270], ["M9", 66.160, 270.270], ["M9", 78.160, 308.270], ["M9", 78.160, 311.270], ["M9", 78.160, 314.270], ["M9", 78.160, 317.270], ["M9", 78.160, 320.270], ["M9", 72.160, 308.270], ["M9", 72.160, 311.270], ["M9", 72.160, 314.270], ["M9", 72.160, 317.270], ["M9", 72.160, 320.270], ["M9", 66.160, 308.270], ["M9", 66.160, 311.270], ["M9", 66.160, 314.270], ["M9", 66.160, 317.270], ["M9", 66.160, 320.270], ["M9", 78.160, 358.270], ["M9", 78.160, 361.270], ["M9", 78.160, 364.270], ["M9", 78.160, 367.270], ["M9", 78.160, 370.270], ["M9", 72.160, 358.270], ["M9", 72.160, 361.270], ["M9", 72.160, 364.270], ["M9", 72.160, 367.270], ["M9", 72.160, 370.270], ["M9", 66.160, 358.270], ["M9", 66.160, 361.270], ["M9", 66.160, 364.270], ["M9", 66.160, 367.270], ["M9", 66.160, 370.270], ["M9", 102.160, 33.270], ["M9", 102.160, 36.270], ["M9", 102.160, 39.270], ["M9", 102.160, 42.270], ["M9", 102.160, 45.270], ["M9", 96.160, 33.270], ["M9", 96.160, 36.270], ["M9", 96.160, 39.270], ["M9", 96.160, 42.270], ["M9", 96.160, 45.270], ["M9", 102.160, 83.270], ["M9", 102.160, 86.270], ["M9", 102.160, 89.270], ["M9", 102.160, 92.270], ["M9", 102.160, 95.270], ["M9", 96.160, 83.270], ["M9", 96.160, 86.270], ["M9", 96.160, 89.270], ["M9", 96.160, 92.270], ["M9", 96.160, 95.270], ["M9", 102.160, 133.270], ["M9", 102.160, 136.270], ["M9", 102.160, 139.270], ["M9", 102.160, 142.270], ["M9", 102.160, 145.270], ["M9", 96.160, 133.270], ["M9", 96.160, 136.270], ["M9", 96.160, 139.270], ["M9", 96.160, 142.270], ["M9", 96.160, 145.270], ["M9", 102.160, 183.270], ["M9", 102.160, 186.270], ["M9", 102.160, 189.270], ["M9", 102.160, 192.270], ["M9", 102.160, 195.270], ["M9", 96.160, 183.270], ["M9", 96.160, 186.270], ["M9", 96.160, 189.270], ["M9", 96.160, 192.270], ["M9", 96.160, 195.270], ["M9", 102.160, 233.270], ["M9", 102.160, 236.270], ["M9", 102.160, 239.270], ["M9", 102.160, 242.270], ["M9", 102.160, 245.270], ["M9", 96.160, 233.270], ["M9", 96.160, 236.270], ["M9", 96.160, 239.270], ["M9", 96.160, 242.270], ["M9", 96.160, 245.270], ["M9", 102.160, 283.270], ["M9", 102.160, 286.270], ["M9", 102.160, 289.270], ["M9", 102.160, 292.270], ["M9", 102.160, 295.270], ["M9", 96.160, 283.270], ["M9", 96.160, 286.270], ["M9", 96.160, 289.270], ["M9", 96.160, 292.270], ["M9", 96.160, 295.270], ["M9", 102.160, 333.270], ["M9", 102.160, 336.270], ["M9", 102.160, 339.270], ["M9", 102.160, 342.270], ["M9", 102.160, 345.270], ["M9", 96.160, 333.270], ["M9", 96.160, 336.270], ["M9", 96.160, 339.270], ["M9", 96.160, 342.270], ["M9", 96.160, 345.270], ["M9", 126.160, 8.270], ["M9", 126.160, 11.270], ["M9", 126.160, 14.270], ["M9", 126.160, 17.270], ["M9", 126.160, 20.270], ["M9", 120.160, 8.270], ["M9", 120.160, 11.270], ["M9", 120.160, 14.270], ["M9", 120.160, 17.270], ["M9", 120.160, 20.270], ["M9", 126.160, 58.270], ["M9", 126.160, 61.270], ["M9", 126.160, 64.270], ["M9", 126.160, 67.270], ["M9", 126.160, 70.270], ["M9", 120.160, 58.270], ["M9", 120.160, 61.270], ["M9", 120.160, 64.270], ["M9", 120.160, 67.270], ["M9", 120.160, 70.270], ["M9", 126.160, 108.270], ["M9", 126.160, 111.270], ["M9", 126.160, 114.270], ["M9", 126.160, 117.270], ["M9", 126.160, 120.270], ["M9", 120.160, 108.270], ["M9", 120.160, 111.270], ["M9", 120.160, 114.270], ["M9", 120.160, 117.270], ["M9", 120.160, 120.270], ["M9", 126.160, 158.270], ["M9", 126.160, 161.270], ["M9", 126.160, 164.270], ["M9", 126.160, 167.270], ["M9", 126.160, 170.270], ["M9", 120.160, 158.270], ["M9", 120.160, 161.270], ["M9", 120.160, 164.270], ["M9", 120.160, 167.270], ["M9", 120.160, 170.270], ["M9", 126.160, 208.270], ["M9", 126.160, 211.270], ["M9", 126.160, 214.270], ["M9", 126.160, 217.270], ["M9", 126.160, 220.270], ["M9", 120.160, 208.270], ["M9", 120.160, 211.270], ["M9", 120.160, 214.270], ["M9", 120.160, 217.270], ["M9", 120.160, 220.270], ["M9", 126.160, 258.270], ["M9", 126.160, 261.270], ["M9", 126.160, 264.270], ["M9", 126.160, 267.270], ["M9", 126.160, 270.270], ["M9", 120.160, 258.270], ["M9", 120.160, 261.270], ["M9", 120.160, 264.270], ["M9", 120.160, 267.270], ["M9", 120.160, 270.270], ["M9", 126.160, 308.270], ["M9", 126.160, 311.270], ["M9", 126.160, 314.270], ["M9", 126.160, 317.270], ["M9", 126.160, 320.270], ["M9", 120.160, 308.270], ["M9", 120.160, 311.270], ["M9", 120.160, 314.270], ["M9", 120.160, 317.270], ["M9", 120.160, 320.270], ["M9", 126.160, 358.270], ["M9", 126.160, 361.270], ["M9", 126.160, 364.270], ["M9", 126.160, 367.270], ["M9", 126.160, 370.270], ["M9", 120.160, 358.270], ["M9", 120.160, 361.270], ["M9", 120.160, 364.270], ["M9", 120.160, 367.270], ["M9", 120.160, 370.270]]
+sources.VSS = [["M9", 27.160, 33.270], ["M9", 27.160, 36.270], ["M9", 27.160, 39.270], ["M9", 27.160, 42.270], ["M9", 27.160, 45.270], ["M9", 21.160, 33.270], ["M9", 21.160, 36.270], ["M9", 21.160, 39.270], ["M9", 21.160, 42.270], ["M9", 21.160, 45.270], ["M9", 27.160, 83.270], ["M9", 27.160, 86.270], ["M9", 27.160, 89.270], ["M9", 27.160, 92.270], ["M9", 27.160, 95.270], ["M9", 21.160, 83.270], ["M9", 21.160, 86.270], ["M9", 21.160, 89.270], ["M9", 21.160, 92.270], ["M9", 21.160, 95.270], ["M9", 27.160, 133.270], ["M9", 27.160, 136.270], ["M9", 27.160, 139.270], ["M9", 27.160, 142.270], ["M9", 27.160, 145.270], ["M9", 21.160, 133.270], ["M9", 21.160, 136.270], ["M9", 21.160, 139.270], ["M9", 21.160, 142.270], ["M9", 21.160, 145.270], ["M9", 27.160, 183.270], ["M9", 27.160, 186.270], ["M9", 27.160, 189.270], ["M9", 27.160, 192.270], ["M9", 27.160, 195.270], ["M9", 21.160, 183.270], ["M9", 21.160, 186.270], ["M9", 21.160, 189.270], ["M9", 21.160, 192.270], ["M9", 21.160, 195.270], ["M9", 27.160, 233.270], ["M9", 27.160, 236.270], ["M9", 27.160, 239.270], ["M9", 27.160, 242.270], ["M9", 27.160, 245.270], ["M9", 21.160, 233.270], ["M9", 21.160, 236.270], ["M9", 21.160, 239.270], ["M9", 21.160, 242.270], ["M9", 21.160, 245.270], ["M9", 27.160, 283.270], ["M9", 27.160, 286.270], ["M9", 27.160, 289.270], ["M9", 27.160, 292.270], ["M9", 27.160, 295.270], ["M9", 21.160, 283.270], ["M9", 21.160, 286.270], ["M9", 21.160, 289.270], ["M9", 21.160, 292.270], ["M9", 21.160, 295.270], ["M9", 27.160, 333.270], ["M9", 27.160, 336.270], ["M9", 27.160, 339.270], ["M9", 27.160, 342.270], ["M9", 27.160, 345.270], ["M9", 21.160, 333.270], ["M9", 21.160, 336.270], ["M9", 21.160, 339.270], ["M9", 21.160, 342.270], ["M9", 21.160, 345.270], ["M9", 51.160, 8.270], ["M9", 51.160, 11.270], ["M9", 51.160, 14.270], ["M9", 51.160, 17.270], ["M9", 51.160, 20.270], ["M9", 45.160, 8.270], ["M9", 45.160, 11.270], ["M9", 45.160, 14.270], ["M9", 45.160, 17.270], ["M9", 45.160, 20.270], ["M9", 51.160, 58.270], ["M9", 51.160, 61.270], ["M9", 51.160, 64.270], ["M9", 51.160, 67.270], ["M9", 51.160, 70.270], ["M9", 45.160, 58.270], ["M9", 45.160, 61.270], ["M9", 45.160, 64.270], ["M9", 45.160, 67.270], ["M9", 45.160, 70.270], ["M9", 51.160, 108.270], ["M9", 51.160, 111.270], ["M9", 51.160, 114.270], ["M9", 51.160, 117.270], ["M9", 51.160, 120.270], ["M9", 45.160, 108.270], ["M9", 45.160, 111.270], ["M9", 45.160, 114.270], ["M9", 45.160, 117.270], ["M9", 45.160, 120.270], ["M9", 51.160, 158.270], ["M9", 51.160, 161.270], ["M9", 51.160, 164.270], ["M9", 51.160, 167.270], ["M9", 51.160, 170.270], ["M9", 45.160, 158.270], ["M9", 45.160, 161.270], ["M9", 45.160, 164.270], ["M9", 45.160, 167.270], ["M9", 45.160, 170.270], ["M9", 51.160, 208.270], ["M9", 51.160, 211.270], ["M9", 51.160, 214.270], ["M9", 51.160, 217.270], ["M9", 51.160, 220.270], ["M9", 45.160, 208.270], ["M9", 45.160, 211.270], ["M9", 45.160, 214.270], ["M9", 45.160, 217.270], ["M9", 45.160, 220.270], ["M9", 51.160, 258.270], ["M9", 51.160, 261.270], ["M9", 51.160, 264.270], ["M9", 51.160, 267.270], ["M9", 51.160, 270.270], ["M9", 45.160, 258.270], ["M9", 45.160, 261.270], ["M9", 45.160, 264.270], ["M9", 45.160, 267.270], ["M9", 45.160, 270.270], ["M9", 51.160, 308.270], ["M9", 51.160, 311.270], ["M9", 51.160, 314.270], ["M9", 51.160, 317.270], ["M9", 51.160, 320.270], ["M9", 45.160, 308.270], ["M9", 45.160, 311.270], ["M9", 45.160, 314.270], ["M9", 45.160, 317.270], ["M9", 45.160, 320.270], ["M9", 51.160, 358.270], ["M9", 51.160, 361.270], ["M9", 51.160, 364.270], ["M9", 51.160, 367.270], ["M9", 51.160, 370.270], ["M9", 45.160, 358.270], ["M9", 45.160, 361.270], ["M9", 45.160, 364.270], ["M9", 45.160, 367.270], ["M9", 45.160, 370.270], ["M9", 81.160, 33.270], ["M9", 81.160, 36.270], ["M9", 81.160, 39.270], ["M9", 81.160, 42.270], ["M9", 81.160, 45.270], ["M9", 75.160, 33.270], ["M9", 75.160, 36.270], ["M9", 75.160, 39.270], ["M9", 75.160, 42.270], ["M9", 75.160, 45.270], ["M9", 69.160, 33.270], ["M9", 69.160, 36.270], ["M9", 69.160, 39.270], ["M9", 69.160, 42.270], ["M9", 69.160, 45.270], ["M9", 81.160, 83.270], ["M9", 81.160, 86.270], ["M9", 81.160, 89.270], ["M9", 81.160, 92.270], ["M9", 81.160, 95.270], ["M9", 75.160, 83.270], ["M9", 75.160, 86.270], ["M9", 75.160, 89.270], ["M9", 75.160, 92.270], ["M9", 75.160, 95.270], ["M9", 69.160, 83.270], ["M9", 69.160, 86.270], ["M9", 69.160, 89.270], ["M9", 69.160, 92.270], ["M9", 69.160, 95.270], ["M9", 81.160, 133.270], ["M9", 81.160, 136.270], ["M9", 81.160, 139.270], ["M9", 81.160, 142.270], ["M9", 81.160, 145.270], ["M9", 75.160, 133.270], ["M9", 75.160, 136.270], ["M9", 75.160, 139.270], ["M9", 75.160, 142.270], ["M9", 75.160, 145.270], ["M9", 69.160, 133.270], ["M9", 69.160, 136.270], ["M9", 69.160, 139.270], ["M9", 69.160, 142.270], ["M9", 69.160, 145.270], ["M9", 81.160, 183.270], ["M9", 81.160, 186.270], ["M9", 81.160, 189.270], ["M9", 81.160, 192.270], ["M9", 81.160, 195.270], ["M9", 75.160, 183.270], ["M9", 75.160, 186.270], ["M9", 75.160, 189.270], ["M9", 75.160, 192.270], ["M9", 75.160, 195.270], ["M9", 69.160, 183.270], ["M9", 69.160, 186.270], ["M9", 69.160, 189.270], ["M9", 69.160, 192.270], ["M9", 69.160, 195.270], ["M9", 81.160, 233.270], ["M9", 81.160, 236.270], ["M9", 81.160, 239.270], ["M9", 81.160, 242.270], ["M9", 81.160, 245.270], ["M9", 75.160, 233.270], ["M9", 75.160, 236.270], ["M9", 75.160, 239.270], ["M9", 75.160, 242.270], ["M9", 75.160, 245.270], ["M9", 69.160, 233.270], ["M9", 69.160, 236.270], ["M9", 69.160, 239.270], ["M9", 69.160, 242.270], ["M9", 69.160, 245.270], ["M9", 81.160, 283.270], ["M9", 81.160, 286.270], ["M9", 81.160, 289.270], ["M9", 81.160, 292.270], ["M9", 81.160, 295.270], ["M9", 75.160, 283.270], ["M9", 75.160, 286.270], ["M9", 75.160, 289.270], ["M9", 75.160, 292.270], ["M9", 75.160, 295.270], ["M9", 69.160, 283.270], ["M9", 69.160, 286.270], ["M9", 69.160, 289.270], ["M9", 69.160, 292.270], ["M9", 69.160, 295.270], ["M9", 81.160, 333.270], ["M9", 81.160, 336.270], ["M9", 81.160, 339.270], ["M9", 81.160, 342.270], ["M9", 81.160, 345.270], ["M9", 75.160, 333.270], ["M9", 75.160, 336.270], ["M9", 75.160, 339.270], ["M9", 75.160, 342.270], ["M9", 75.160, 345.270], ["M9", 69.160, 333.270], ["M9", 69.160, 336.270], ["M9", 69.160, 339.270], ["M9", 69.160, 342.270], ["M9", 69.160, 345.270], ["M9", 105.160, 8.270], ["M9", 105.160, 11.270], ["M9", 105.160, 14.270], ["M9", 105.160, 17.270], ["M9", 105.160, 20.270], ["M9", 99.160, 8.270], ["M9", 99.160, 11.270], ["M9", 99.160, 14.270], ["M9", 99.160, 17.270], ["M9", 99.160, 20.270], ["M9", 93.160, 8.270], ["M9", 93.160, 11.270], ["M9", 93.160, 14.270], ["M9", 93.160, 17.270], ["M9", 93.160, 20.270], ["M9", 105.160, 58.270], ["M9", 105.160, 61.270], ["M9", 105.160, 64.270], ["M9", 105.160, 67.270], ["M9", 105.160, 70.270], ["M9", 99.160, 58.270], ["M9", 99.160, 61.270], ["M9", 99.160, 64.270], ["M9", 99.160, 67.270], ["M9", 99.160, 70.270], ["M9", 93.160, 58.270], ["M9", 93.160, 61.270], ["M9", 93.160, 64.270], ["M9", 93.160, 67.270], ["M9", 93.160, 70.270], ["M9", 105.160, 108.270], ["M9", 105.160, 111.270], ["M9", 105.160, 114.270], ["M9", 105.160, 117.270], ["M9", 105.160, 120.270], ["M9", 99.160, 108.270], ["M9", 99.160, 111.270], ["M9", 99.160, 114.270], ["M9", 99.160, 117.270], ["M9", 99.160, 120.270], ["M9", 93.160, 108.270], ["M9", 93.160, 111.270], ["M9", 93.160, 114.270], ["M9", 93.160, 117.270], ["M9", 93.160, 120.270], ["M9", 105.160, 158.270], ["M9", 105.160, 161.270], ["M9", 105.160, 164.270], ["M9", 105.160, 167.270], ["M9", 105.160, 170.270], ["M9", 99.160, 158.270], ["M9", 99.160, 161.270], ["M9", 99.160, 164.270], ["M9", 99.160, 167.270], ["M9", 99.160, 170.270], ["M9", 93.160, 158.270], ["M9", 93.160, 161.270], ["M9", 93.160, 164.270], ["M9", 93.160, 167.270], ["M9", 93.160, 170.270], ["M9", 105.160, 208.270], ["M9", 105.160, 211.270], ["M9", 105.160, 214.270], ["M9", 105.160, 217.270], ["M9", 105.160, 220.270], ["M9", 99.160, 208.270], ["M9", 99.160, 211.270], ["M9", 99.160, 214.270], ["M9", 99.160, 217.270], ["M9", 99.160, 220.270], ["M9", 93.160, 208.270], ["M9", 93.160, 211.270], ["M9", 93.160, 214.270], ["M9", 93.160, 217.270], ["M9", 93.160, 220.270], ["M9", 105.160, 258.270], ["M9", 105.160, 261.270], ["M9", 105.160, 264.270], ["M9", 105.160, 267.270], ["M9", 105.160, 270.270], ["M9", 99.160, 258.270], ["M9", 99.160, 261.270], ["M9", 99.160, 264.270], ["M9", 99.160, 267.270], ["M9", 99.160, 270.270], ["M9", 93.160, 258.270], ["M9", 93.160, 261.270], ["M9", 93.160, 264.270], ["M9", 93.160, 267.270], ["M9", 93.160, 270.270], ["M9", 105.160, 308.270], ["M9", 105.160, 311.270], ["M9", 105.160, 314.270], ["M9", 105.160, 317.270], ["M9", 105.160, 320.270], ["M9", 99.160, 308.270], ["M9", 99.160, 311.270], ["M9", 99.160, 314.270], ["M9", 99.160, 317.270], ["M9", 99.160, 320.270], ["M9", 93.160, 308.270], ["M9", 93.160, 311.270], ["M9", 93.160, 314.270], ["M9", 93.160, 317.270], ["M9", 93.160, 320.270], ["M9", 105.160, 358.270], ["M9", 105.160, 361.270], ["M9", 105.160, 364.270], ["M9", 105.160, 367.270], ["M9", 105.160, 370.270], ["M9", 99.160, 358.270], ["M9", 99.160, 361.270], ["M9", 99.160, 364.270], ["M9", 99.160, 367.270], ["M9", 99.160, 370.270], ["M9", 93.160, 358.270], ["M9", 93.160, 361.270], ["M9", 93.160, 364.270], ["M9", 93.160, 367.270], ["M9", 93.160, 370.270], ["M9", 129.160, 33.270], ["M9", 129.160, 36.270], ["M9", 129.160, 39.270], ["M9", 129.160, 42.270], ["M9", 129.160, 45.270], ["M9", 123.160, 33.270], ["M9", 123.160, 36.270], ["M9", 123.160, 39.270], ["M9", 123.160, 42.270], ["M9", 123.160, 45.270], ["M9", 117.160, 33.270], ["M9", 117.160, 36.270], ["M9", 117.160, 39.270], ["M9", 117.160, 42.270], ["M9", 117.160, 45.270], ["M9", 129.160, 83.270], ["M9", 129.160, 86.270], ["M9", 129.160, 89.270], ["M9", 129.160, 92.270], ["M9", 129.160, 95.270], ["M9", 123.160, 83.270], ["M9", 123.160, 86.270], ["M9", 123.160, 89.270], ["M9", 123.160, 92.270], ["M9", 123.160, 95.270], ["M9", 117.160, 83.270], ["M9", 117.160, 86.270], ["M9", 117.160, 89.270], ["M9", 117.160, 92.270], ["M9", 117.160, 95.270], ["M9", 129.160, 133.270], ["M9", 129.160, 136.270], ["M9", 129.160, 139.270], ["M9", 129.160, 142.270], ["M9", 129.160, 145.270], ["M9", 123.160, 133.270], ["M9", 123.160, 136.270], ["M9", 123.160, 139.270], ["M9", 123.160, 142.270], ["M9", 123.160, 145.270], ["M9", 117.160, 133.270], ["M9", 117.160, 136.270], ["M9", 117.160, 139.270], ["M9", 117.160, 142.270], ["M9", 117.160, 145.270], ["M9", 129.160, 183.270], ["M9", 129.160, 186.270], ["M9", 129.160, 189.270], ["M9", 129.160, 192.270], ["M9", 129.160, 195.270], ["M9", 123.160, 183.270], ["M9", 123.160, 186.270], ["M9", 123.160, 189.270], ["M9", 123.160, 192.270], ["M9", 123.160, 195.270], ["M9", 117.160, 183.270], ["M9", 117.160, 186.270], ["M9", 117.160, 189.270], ["M9", 117.160, 192.270], ["M9", 117.160, 195.270], ["M9", 129.160, 233.270], ["M9", 129.160, 236.270], ["M9", 129.160, 239.270], ["M9", 129.160, 242.270], ["M9", 129.160, 245.270], ["M9", 123.160, 233.270], ["M9", 123.160, 236.270], ["M9", 123.160, 239.270], ["M9", 123.160, 242.270], ["M9", 123.160, 245.270], ["M9", 117.160, 233.270], ["M9", 117.160, 236.270], ["M9", 117.160, 239.270], ["M9", 117.160, 242.270], ["M9", 117.160, 245.270], ["M9", 129.160, 283.270], ["M9", 129.160, 286.270], ["M9", 129.160, 289.270], ["M9", 129.160, 292.270], ["M9", 129.160, 295.270], ["M9", 123.160, 283.270], ["M9", 123.160, 286.270], ["M9", 123.160, 289.270], ["M9", 123.160, 292.270], ["M9", 123.160, 295.270], ["M9", 117.160, 283.270], ["M9", 117.160, 286.270], ["M9", 117.160, 289.270], ["M9", 117.160, 292.270], ["M9", 117.160, 295.270], ["M9", 129.160, 333.270], ["M9", 129.160, 336.270], ["M9", 129.160, 339.270], ["M9", 129.160, 342.270], ["M9", 129.160, 345.270], ["M9", 123.160, 333.270], ["M9", 123.160, 336.270], ["M9", 123.160, 339.270], ["M9", 123.160, 342.270], ["M9", 123.160, 345.270], ["M9", 117.160, 333.270], ["M9", 117.160, 336.270], ["M9", 117.160, 339.270], ["M9", 117.160, 342.270], ["M9", 117.160, 345.270]]
 
 [[macro]]
 name = "fakeregfile_64x64"

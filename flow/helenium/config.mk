@@ -17,9 +17,11 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/helenium_port/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: partitions stacked on the east edge, the top's strip on the
-# west, its band of logic at 50% so that the buses crossing it to the data
-# buffer find room
-export CORE_UTILIZATION = 50
+# west with its band of logic sized at 60%. Rows below the stack make the
+# core 2.6 times as tall as wide; the top's logic stays beside the data
+# buffer and the scoreboards, so they stay mostly empty.
+export CORE_UTILIZATION = 60
+export CORE_ASPECT_RATIO = 2.6
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 10.8
 export PORT_BUFFER_COLUMN = 6.48

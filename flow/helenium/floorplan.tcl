@@ -45,10 +45,18 @@ set strip_width [expr {ceil($strip_width / 0.432) * 0.432}]
 # A column of rows east of the partitions holds the buffers of the link
 # ports, so that every port meets a buffer beside its pin.
 set die_width [expr {2 * $margin + $strip_width + $channel + $port_width + $::env(PORT_BUFFER_COLUMN)}]
-set die_height [expr {2 * $margin + $stack_height}]
+
+# The core is made as tall as the height over width asked for, with rows
+# below the stack. The stack stays against the north edge, since the
+# configuration registers sit at the AXI4-Lite pins there and reach every
+# partition in one cycle.
+set row_height [expr {double([[$db findMaster $::env(TAP_CELL_NAME)] getHeight]) / $dbu}]
+set core_height [expr {$::env(CORE_ASPECT_RATIO) * ($die_width - 2 * $margin)}]
+set south_rows [expr {max(0, int(ceil(($core_height - $stack_height) / $row_height)))}]
+set die_height [expr {2 * $margin + $stack_height + $south_rows * $row_height}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 unset ::env(CORE_UTILIZATION)
-utl::report [format "Top: %.1f um2 of own cells with scan, strip %.3f um, die %.3f x %.3f um" \
-  $cell_area $strip_width $die_width $die_height]
+utl::report [format "Top: %.1f um2 of own cells with scan, strip %.3f um, %d rows below the stack, die %.3f x %.3f um" \
+  $cell_area $strip_width $south_rows $die_width $die_height]

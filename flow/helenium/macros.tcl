@@ -96,8 +96,8 @@ proc read_address_partition {macro partition ports} {
 
 # Scoreboard macros stand at the height of their partition, in the strip's
 # east column, pins facing west to the logic. The intake and data-buffer
-# macros stand in the west column at mid-height, mirrored so that their pins
-# face east.
+# macros stand in the west column at the middle of the stack, mirrored so
+# that their pins face east.
 set west {}
 set scoreboards {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -133,7 +133,8 @@ set height 0.0
 foreach macro $west {
   set height [expr {$height + [lindex [size $macro] 1] + 2 * $halo}]
 }
-set y [expr {($core_top + $core_bottom - $height) / 2 + $halo}]
+set stack_middle [expr {($core_top + [dict get $port_bottom [expr {[dict size $ports] - 1}]]) / 2}]
+set y [expr {$stack_middle - $height / 2 + $halo}]
 foreach macro $west {
   place_fixed $macro $core_left $y MY $grid
   set y [expr {$y + [lindex [size $macro] 1] + 2 * $halo}]

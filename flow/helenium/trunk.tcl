@@ -29,10 +29,10 @@ proc build_trunk {source pins prefix master} {
   }
   set tap_x [expr {[[[[lindex $taps 0 0] getInst] getBBox] xMin] - 3.0 * $dbu}]
   set strip_middle [expr {([$core xMin] + $tap_x) / 2.0}]
-  set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set stack_middle [expr {([lindex $taps 0 1] + [lindex $taps end 1]) / 2.0}]
 
   set outputs {}
-  set middle [trunk_buffer ${prefix}_middle $master $strip_middle $core_middle $source]
+  set middle [trunk_buffer ${prefix}_middle $master $strip_middle $stack_middle $source]
   lappend outputs $middle
   foreach pair {0 1} {
     set upper [lindex $taps [expr {2 * $pair}]]
