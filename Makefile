@@ -147,6 +147,7 @@ signoff: views-port finish-top
 	signoff run signoff/helenium.toml -j $(THREADS) --out $(SIGNOFF_DIR)/helenium || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
@@ -178,6 +179,11 @@ ci-early: place-port synth-top
 	signoff run signoff/helenium.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/helenium.early
 
 # floorplan and scan targets of the placed partition, and the check's own bad inputs
+.PHONY: check-floorplan-top
+check-floorplan-top: place-top
+	FLOORPLAN_LEFS=$(PORT_DIR)/helenium_port.lef FLOORPLAN_DEF=$(TOP_DIR)/placed.def \
+	  FLOORPLAN_CONFIG=flow/helenium/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 check-floorplan: place-port
 	FLOORPLAN_DEF=$(PORT_DIR)/placed.def FLOORPLAN_CONFIG=flow/helenium_port/config.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -371,12 +371,17 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
 report_rule layers [expr {[dict get $settings_layers MAX_ROUTING_LAYER] == $top_layer && [dict get $settings_layers MIN_ROUTING_LAYER] >= 1 && [dict get $settings_layers MIN_ROUTING_LAYER] <= $top_layer}] \
   "settings route M[dict get $settings_layers MIN_ROUTING_LAYER] to M[dict get $settings_layers MAX_ROUTING_LAYER], target up to M$top_layer"
 
+# supply pins are held to the supply layer, signal pins to the routing layer
 set high_pins {}
 foreach bterm [$block getBTerms] {
+  set limit $top_layer
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set limit $supply_layer
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [layer_number [$layer getName]] > $top_layer} {
+      if {$layer ne "NULL" && [layer_number [$layer getName]] > $limit} {
         lappend high_pins [$bterm getName]
       }
     }
