@@ -117,6 +117,21 @@ scan-shift-cut: finish-port
 	  echo "scan shift passed on a cut chain"; exit 1; \
 	fi
 
+# SLVT share of the logic cells at each routed level, and once on a partition
+# whose cells are all SLVT, which must fail
+RVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+VT_CHECK = VT_LEFS="$(VT_LEFS) $(RVT_LEF) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" VT_LIMIT=0.25 \
+  openroad -no_init -no_splash -exit scripts/vt_share.tcl
+.PHONY: check-vt
+check-vt: finish-port finish-top
+	VT_DEF=$(PORT_DIR)/final.def $(VT_CHECK)
+	VT_DEF=$(TOP_DIR)/final.def $(VT_CHECK)
+	mkdir -p $(BUILD)/vt
+	sed -f tests/cases/vt_all_slvt.sed $(PORT_DIR)/final.def > $(BUILD)/vt/all_slvt.def
+	if VT_DEF=$(BUILD)/vt/all_slvt.def $(VT_CHECK); then \
+	  echo "the SLVT check passed a partition of SLVT cells"; exit 1; \
+	fi
+
 # bump feed points of the top's sign-off, from the M9 straps of its floorplan
 .PHONY: bump-sources
 bump-sources: floorplan-top
@@ -148,6 +163,7 @@ signoff: views-port finish-top
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	$(MAKE) --no-print-directory check-vt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
