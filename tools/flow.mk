@@ -271,6 +271,11 @@ define port_views
 	  VIEW_LIB=$(3)/helenium_port_$$name.lib VIEW_LEF=$(3)/helenium_port.lef \
 	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/write_views.tcl 2>&1 | tee $(3)/views_$$name.log \
 	  || exit 1; \
+	  VIEW_LIBS="$$(ls $(ASAP7_LIB)/asap7sc7p5t_*_{LVT,SLVT}_$${kit}_nldm_2*.lib*)" \
+	  VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SHIFT_SDC=$(PORT_SHIFT_SDC) VIEW_LINK_MUX=u_link_clock_mux.u_mux \
+	  VIEW_LATENCY=$(3)/helenium_port_$$name.shift_latency \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/shift_latency.tcl 2>&1 | tee $(3)/shift_latency_$$name.log \
+	  || exit 1; \
 	done
 endef
 
