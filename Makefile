@@ -71,7 +71,7 @@ finish-port: route-port
 	$(call stage,$(PORT_DIR)/finish.sum,$(PORT_DIR)/routed.odb $(PORT_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-port)
 
 views-port: finish-port
-	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) flow/write_views.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-views-port)
+	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) $(PORT_SHIFT_SDC) flow/write_views.tcl flow/shift_latency.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-views-port)
 
 # top, with the routed partition as a hardened block, through its own views
 synth-top: views-port
@@ -155,11 +155,13 @@ check-clocks: finish-port finish-top
 # run at a time, and the project's own checks; a failure of one does not stop
 # the others, and the target fails at the end
 SIGNOFF_DIR := $(BUILD)/signoff
+# --record writes the runs' figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views-port finish-top
 	status=0; \
-	signoff run signoff/helenium_port.toml -j $(THREADS) --out $(SIGNOFF_DIR)/helenium_port || status=1; \
-	signoff run signoff/helenium.toml -j $(THREADS) --out $(SIGNOFF_DIR)/helenium || status=1; \
+	signoff run signoff/helenium_port.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium_port || status=1; \
+	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \

@@ -44,18 +44,19 @@ set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
-# The partitions' link ports and link chains launch from their link clock
-# pins, which stand for clk behind the mux, so they count from those pins as
-# in func and not from the mean arrival of the core tree.
+# The partitions' views come from func, where their link flops hang on the
+# link clock pin. In shift the partition's own mux gives those flops clk,
+# later than its clock pin by the latency that its views step measures at each
+# corner. Each link clock port therefore carries clk with the arrival at the
+# partition's clock pin and that latency as source latency.
+set view [dict get {SS slow TT typical FF fast} [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]]
+set file [open build/helenium_port/helenium_port_$view.shift_latency]
+set inside [dict create {*}[read $file]]
+close $file
 foreach port {0 1 2 3} {
-  set link [list -clock clk -reference_pin [get_pins u_port${port}/lnk_clk]]
-  set chain [expr {2 * $port + 1}]
-  set link_inputs [get_ports -filter "direction == input" "p${port}_tx_* p${port}_rx_* scan_in\[$chain\]"]
-  set_input_delay {*}$link -max 2000 $link_inputs
-  set_input_delay {*}$link -min 0 $link_inputs
-  set link_outputs [get_ports -filter "direction == output" "p${port}_tx_* p${port}_rx_* scan_out\[$chain\]"]
-  set_output_delay {*}$link -max 2000 $link_outputs
-  set_output_delay {*}$link -min 0 $link_outputs
+  set pin [get_pins u_port${port}/clk]
+  set_clock_latency -source -early [expr {[get_property $pin arrival_min_rise] + [dict get $inside early]}] [get_ports p${port}_lnk_clk]
+  set_clock_latency -source -late [expr {[get_property $pin arrival_max_rise] + [dict get $inside late]}] [get_ports p${port}_lnk_clk]
 }
 
 # asynchronous resets
