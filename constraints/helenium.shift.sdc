@@ -1,11 +1,15 @@
+create_clock -name clk -period 10000 [get_ports clk]
+
 # The partitions' views carry no clock mux, so their link clock pins stand for
-# the shift clock that the mux passes inside them. The link clock ports are
-# therefore further sources of clk.
-create_clock -name clk -period 10000 [get_ports {clk p0_lnk_clk p1_lnk_clk p2_lnk_clk p3_lnk_clk}]
+# the clk that the mux passes inside them. Each link clock port gets a copy
+# of clk, with the latency of that path as source latency below.
+foreach port {0 1 2 3} {
+  create_clock -name p${port}_lnk_clk -period 10000 [get_ports p${port}_lnk_clk]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# scan_mode is high in shift, so every clock mux passes clk and clk is the only clock
+# scan_mode is high in shift, so every clock mux passes clk
 set_case_analysis 1 [get_ports scan_mode]
 
 # scan_en is high in shift and holds every regional gate open
@@ -47,16 +51,16 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # The partitions' views come from func, where their link flops hang on the
 # link clock pin. In shift the partition's own mux gives those flops clk,
 # later than its clock pin by the latency that its views step measures at each
-# corner. Each link clock port therefore carries clk with the arrival at the
-# partition's clock pin and that latency as source latency.
+# corner. Each copy of clk therefore starts at the arrival at the partition's
+# clock pin plus that latency.
 set view [dict get {SS slow TT typical FF fast} [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]]
 set file [open build/helenium_port/helenium_port_$view.shift_latency]
 set inside [dict create {*}[read $file]]
 close $file
 foreach port {0 1 2 3} {
   set pin [get_pins u_port${port}/clk]
-  set_clock_latency -source -early [expr {[get_property $pin arrival_min_rise] + [dict get $inside early]}] [get_ports p${port}_lnk_clk]
-  set_clock_latency -source -late [expr {[get_property $pin arrival_max_rise] + [dict get $inside late]}] [get_ports p${port}_lnk_clk]
+  set_clock_latency -source -early [expr {[get_property $pin arrival_min_rise] + [dict get $inside early]}] [get_clocks p${port}_lnk_clk]
+  set_clock_latency -source -late [expr {[get_property $pin arrival_max_rise] + [dict get $inside late]}] [get_clocks p${port}_lnk_clk]
 }
 
 # asynchronous resets

@@ -36,6 +36,15 @@ lef = "build/helenium_port/helenium_port.lef"
 gds = "build/helenium_port/final.gds"
 lib = { slow = "build/helenium_port/helenium_port_slow.lib", typical = "build/helenium_port/helenium_port_typical.lib", fast = "build/helenium_port/helenium_port_fast.lib" }
 
+# In shift each link clock port stands for clk behind the partition's own
+# clock mux (constraints/helenium.shift.sdc), so it is held to clk's period
+# and uncertainty in that mode.
+[[timing.clock]]
+name = "p*_lnk_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
