@@ -35,14 +35,16 @@ Clock             Source                             Period   Relation
 ================= ================================== ======== ===========================
 
 The partition has ``clk`` and ``lnk_clk`` only. In ``shift``, ``clk`` has a
-period of 10,000 and is the only clock at both levels.
+period of 10,000 and clocks every register at both levels.
 
 The partition's timing views are written in ``func``, where its link flops
 hang on the ``lnk_clk`` pin, and carry no path through its clock mux. In
-``shift`` the top therefore makes each link clock port a further source of
-``clk``, with a source latency equal to the arrival at the partition's
-``clk`` pin plus the partition's own latency from that pin to its link
-flops. The partition's views step measures that latency at each corner and
+``shift`` the top therefore gives each link clock port a copy of ``clk``
+(``p0_lnk_clk`` to ``p3_lnk_clk``, period 10,000, rising at 0), whose source
+latency is the arrival at the partition's ``clk`` pin plus the partition's
+own latency from that pin to its link flops. Sign-off takes a source latency
+only on a clock, so the copies are clocks of their own, timed against
+``clk`` as one clock. The partition's views step measures that latency at each corner and
 writes it beside the views (``helenium_port_CORNER.shift_latency``), and the
 top's shift file reads the one of the corner being timed. At SS it is
 139.9 ps early and 167.3 ps late.

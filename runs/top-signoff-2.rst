@@ -79,9 +79,17 @@ core tree:
 
 The partition's views step now measures, at each corner, how far behind its
 clock pin the link flops are in shift (``flow/shift_latency.tcl``). The top's
-shift constraints give each link clock port the arrival at the partition's
-clock pin plus that latency, and every port keeps its budget against the
-mean arrival.
+shift constraints give each link clock port a copy of ``clk`` whose source
+latency is the arrival at the partition's clock pin plus that latency, and
+every port keeps its budget against the mean arrival. A source latency set
+on the ports themselves was refused by sign-off:
+
+.. code-block:: text
+
+   fail read/shift: p0_lnk_clk, p1_lnk_clk, p2_lnk_clk and 1 more: set a source latency on the clock, not on a pin or port
+
+so the copies are clocks of their own, which the top's configuration holds
+to the period and uncertainty of ``clk`` in shift.
 
 =========== =================== =================== ===========================
 Corner      early, ps           late, ps            flops
@@ -91,10 +99,11 @@ TT          103.6               122.9               1,826
 FF          83.4                98.3                1,826
 =========== =================== =================== ===========================
 
-With it, shift slack passes at SS, TT and FF (``slack 42 of 42``). The
-figures of this section come from a run of the timing group only, on the
-routed top of the whole run below; the clean rebuild of ``make signoff``
-repeats every check.
+With the latency on the ports, shift slack passed at SS, TT and FF
+(``slack 42 of 42``) in a run of the timing group on the routed top of the
+whole run below. With the copies of ``clk``, the early check of the
+synthesized top passes ``sdc`` (26 of 26); the clean rebuild repeats every
+check.
 
 Whole run on the 2.56 : 1 floorplan
 -----------------------------------
