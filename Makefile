@@ -132,6 +132,21 @@ check-vt: finish-port finish-top
 	  echo "the SLVT check passed a partition of SLVT cells"; exit 1; \
 	fi
 
+# flat timing of the top with its four partitions read as gate netlists, in
+# both modes at the slow and fast corners, from the sign-off runs' layouts and
+# parasitics; FLAT_INPUTS=$(BUILD) takes the layout flow's outputs instead
+FLAT_INPUTS ?= $(BUILD)/signoff
+STA ?= sta
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$(BUILD)/flat_timing STA=$(STA) scripts/flat_timing.sh
+
+# the same check on a halved clock period, a missing and a partial SPEF and an
+# unlinked partition, each of which must fail it
+flat-timing-bad:
+	FLAT_INPUTS=$(FLAT_INPUTS) BUILD=$(BUILD) STA=$(STA) tests/flat_timing.sh
+
 # bump feed points of the top's sign-off, from the M9 straps of its floorplan
 .PHONY: bump-sources
 bump-sources: floorplan-top
@@ -166,6 +181,7 @@ signoff: views-port finish-top
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 

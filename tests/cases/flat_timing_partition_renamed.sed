@@ -1,0 +1,1 @@
+s/^module helenium_port /module helenium_port_renamed /
