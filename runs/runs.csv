@@ -26,3 +26,7 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 15,helenium_port,64,sign-off,23129,3318,0.69,0.004,0.000,0.004,0,0,SIGNOFF OPEN: 25 passed and mutants open at 83.3%; figures recorded in runs/signoff.csv
 16,helenium,64,final,59220,31881,0.67,0.058,0.000,0.014,72,0,link ports keep their buffers in a column east of the partitions; see top-routed.rst
 17,helenium,64,sign-off,59220,31881,0.67,0.070,0.000,0.013,72,0,SIGNOFF FAIL: 23 passed; gatesim structure crossings ir constrained fail and levels open; see top-signoff.rst
+18,helenium_port,64,sign-off,23129,3288,0.69,0.004,0.000,0.004,0,0,SIGNOFF PASS: 26 passed; rebuilt from clean; see top-signoff-2.rst
+19,helenium,64,sign-off,59220,31881,0.67,0.070,0.000,0.013,72,0,power and ir only: M8 and M9 straps 6 um apart; drop 1.48%; see top-signoff-2.rst
+20,helenium,64,global route,68896,,0.58,0.060,0.000,0.014,102,,floorplan 2.56 to 1 with the band at 60% (cells with taps); seven trials in top-aspect.rst
+21,helenium,64,sign-off,59221,31958,0.59,0.089,0.000,0.013,,0,SIGNOFF FAIL: 27 passed; sdc (shift link budgets) levels and record; see top-signoff-2.rst

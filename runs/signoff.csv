@@ -5,19 +5,19 @@ helenium,bench_data_to_output_cycles,5
 helenium,bench_intake_per_kcycle,1000
 helenium,bench_port_flits_per_kcycle,1000
 helenium,bench_request_to_flit_cycles,3
-helenium,cell_area_um2,7851.61
-helenium,core_area_um2,47597.5
-helenium,die_area_um2,49635.5
+helenium,cell_area_um2,7887.84
+helenium,core_area_um2,53833.8
+helenium,die_area_um2,56090.5
 helenium,excepted_endpoints,56
 helenium,exceptions,9
-helenium,hold_slack_ns,0.013343
+helenium,hold_slack_ns,0.012625
 helenium,max_delays_ns,1
 helenium,period_ns,1
-helenium,power_mw,155.022
-helenium,setup_slack_ns,0.069696
+helenium,power_mw,155.075
+helenium,setup_slack_ns,0.089276
 helenium,synth_cells,37869
-helenium,timed_endpoints,43951
-helenium,wire_length_um,617810
+helenium,timed_endpoints,46027
+helenium,wire_length_um,628443
 helenium_port,bench_ack_to_complete_cycles,5
 helenium_port,bench_all_die_per_kcycle,500
 helenium_port,bench_data_to_output_cycles,5
