@@ -30,3 +30,5 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 19,helenium,64,sign-off,59220,31881,0.67,0.070,0.000,0.013,72,0,power and ir only: M8 and M9 straps 6 um apart; drop 1.48%; see top-signoff-2.rst
 20,helenium,64,global route,68896,,0.58,0.060,0.000,0.014,102,,floorplan 2.56 to 1 with the band at 60% (cells with taps); seven trials in top-aspect.rst
 21,helenium,64,sign-off,59221,31958,0.59,0.089,0.000,0.013,,0,SIGNOFF FAIL: 27 passed; sdc (shift link budgets) levels and record; see top-signoff-2.rst
+22,helenium_port,64,sign-off,23129,3288,0.69,0.004,0.000,0.004,0,0,SIGNOFF PASS: 26 passed; clean make signoff of ce5e509
+23,helenium,64,sign-off,59221,31958,0.59,0.089,0.000,0.013,,0,SIGNOFF PASS: 29 passed; same layout with the shift constraints of 7fe2d81; see top-signoff-2.rst
