@@ -137,3 +137,27 @@ response's count against the reissues seen on the links, so no run reached
 a mix of reissues that tells the mutant apart. Mutant 8 needs a two-cycle race
 in the time-out's candidate that no run sets up. DRC ran on a sample of
 windows at both levels.
+
+Clean rebuild
+-------------
+
+``make signoff`` rebuilt both levels from a clean checkout of ``ce5e509``.
+The partition's run passed. The top's run was stopped once its constraint
+fault above was known, and was made again whole, on the same layout, with the
+shift constraints of ``7fe2d81``; the layouts of both levels were the same,
+component for component and net for net, as those of the runs above.
+
+.. code-block:: text
+
+   SIGNOFF PASS helenium_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        42 of 42 items passed
+   PASS  sdc          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS helenium: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures: setup +89.3 ps at SS, hold +12.6 ps, static drop 1.77%,
+155 mW for the workload, 59,221 placed cells. The scan shift through every
+chain, the clock report, the floorplan check of the top, the SLVT check and
+the four-state reset check passed on the rebuilt layout; flat timing passed
+on the sign-off outputs of the identical layout in the working tree.
