@@ -161,3 +161,34 @@ The top's figures: setup +89.3 ps at SS, hold +12.6 ps, static drop 1.77%,
 chain, the clock report, the floorplan check of the top, the SLVT check and
 the four-state reset check passed on the rebuilt layout; flat timing passed
 on the sign-off outputs of the identical layout in the working tree.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top's final netlist with the four partitions'
+netlists and each level's extracted SPEF, one OpenSTA session for each mode
+and corner. Three choices differ from sign-off's own sessions. OpenSTA runs
+standalone, because OpenROAD keeps the partition instance names only with a
+hierarchical link, which left 2,505 boundary drivers unannotated. The
+sequential libraries are read from a copy without the condition on the clock
+gate's fall arc, which otherwise disables the gate's clock arc once
+``scan_en`` is held and leaves every gated register unclocked in shift. The
+partition pins that the shift constraints name are mapped to the leaf pins
+behind them.
+
+=========== ====== =============== ==============
+Mode        Corner Setup WNS, ps   Hold WNS, ps
+=========== ====== =============== ==============
+func        SS     +72.0           +5.3
+func        FF     +285.2          +8.4
+shift       SS     +366.4          +6.0
+shift       FF     +638.1          +3.7
+=========== ====== =============== ==============
+
+Hold inside the partitions is within 1.5 ps of each partition's own run. At
+the top, flat hold is 17.7 ps below the top's sign-off at SS on the same
+path, because the mean clock arrival that the port budgets count from then
+includes the partitions' registers. With the link ports counted from the
+partitions' link clock pins (commit ``8428f2f``), flat shift had missed hold
+by 228.5 ps on 7,212 link-port endpoints, which the partitions' views hid.
+The TT corner was not run.
