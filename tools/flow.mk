@@ -232,7 +232,7 @@ define finish
 	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/$(1)/clock_report.log
 endef
 
-.PHONY: do-cts-port do-grt-port do-route-port do-finish-port do-views-port
+.PHONY: do-cts-port do-grt-port do-route-port do-finish-port do-views-port do-views-port-placed
 .PHONY: do-cts-top do-grt-top do-route-top do-finish-top
 do-cts-port:
 	$(call clock_tree,helenium_port,$(PORT_RESULTS),$(PORT_SDC),$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS))
@@ -281,6 +281,9 @@ endef
 
 do-views-port:
 	$(call port_views,$(PORT_RESULTS)/6_final.odb,$(PORT_DIR)/final.spef,$(PORT_DIR),slow:SS typical:TT fast:FF,propagated)
+
+do-views-port-placed:
+	$(call port_views,$(PORT_RESULTS)/3_place.odb,,$(PORT_DIR),slow:SS typical:TT fast:FF,ideal)
 
 # the simulator for the scan shift runs, four-state, from X, without cell delays
 SIMULATE := poppy sim -nospecify
