@@ -39,7 +39,7 @@ endef
 
 .PHONY: synth-port floorplan-port place-port check-port equiv-port
 .PHONY: synth-top floorplan-top place-top check-top ci-flow model
-.PHONY: cts-port grt-port route-port finish-port views-port
+.PHONY: cts-port grt-port route-port finish-port views-port views-port-placed
 .PHONY: cts-top grt-top route-top finish-top
 
 # partition
@@ -71,10 +71,19 @@ finish-port: route-port
 	$(call stage,$(PORT_DIR)/finish.sum,$(PORT_DIR)/routed.odb $(PORT_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-port)
 
 views-port: finish-port
-	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) $(PORT_SHIFT_SDC) flow/write_views.tcl flow/shift_latency.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-views-port)
+	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/final.odb $(PORT_SDC) $(PORT_SHIFT_SDC) flow/write_views.tcl flow/shift_latency.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) routed,do-views-port)
+
+# Views of the placed partition, with estimated parasitics and ideal clocks.
+# They serve only where the top is synthesized and checked early (CI), and
+# share the routed views' files and sum, so either source replaces the other.
+views-port-placed: place-port
+	$(call stage,$(PORT_DIR)/views.sum,$(PORT_DIR)/placed.odb $(PORT_SDC) $(PORT_SHIFT_SDC) flow/write_views.tcl flow/shift_latency.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) placed,do-views-port-placed)
+
+PORT_VIEW_SOURCE ?= routed
+PORT_VIEW_STAGE := $(if $(filter placed,$(PORT_VIEW_SOURCE)),views-port-placed,views-port)
 
 # top, with the routed partition as a hardened block, through its own views
-synth-top: views-port
+synth-top: $(PORT_VIEW_STAGE)
 	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-top)
 
 floorplan-top: synth-top
@@ -195,17 +204,27 @@ ci-flow: synth-port place-port check-port equiv-port
 model:
 	$(MAKE) -C model
 
-# continuous integration: make ci, about 15 to 20 minutes
+# continuous integration: make ci, about 10 to 15 minutes. Its parts run side
+# by side, each with its output kept together, and the top is synthesized
+# against the placed partition's views, so that no partition is routed.
 CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 4
 
-.PHONY: ci ci-signoff ci-early check-floorplan
+.PHONY: ci ci-parts ci-signoff ci-signoff-port ci-signoff-top ci-early check-floorplan
 
-ci: ci-signoff ci-flow ci-early check-floorplan xcheck
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target PORT_VIEW_SOURCE=placed THREADS=4 ci-parts
+
+ci-parts: ci-signoff ci-flow ci-early check-floorplan xcheck
 
 # design, bench, coverage and mutants of both levels
-ci-signoff:
-	signoff run signoff/helenium_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/helenium_port
-	signoff run signoff/helenium.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/helenium
+ci-signoff: ci-signoff-port ci-signoff-top
+
+ci-signoff-port:
+	signoff run signoff/helenium_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium_port
+
+ci-signoff-top:
+	signoff run signoff/helenium.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium
 
 # constraints against the placed partition and the synthesized top
 ci-early: place-port synth-top

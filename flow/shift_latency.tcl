@@ -2,7 +2,13 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
