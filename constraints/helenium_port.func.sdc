@@ -20,11 +20,11 @@ source /opt/signoff/sdc.tcl
 
 # clk: inputs from registers at the partition edge
 set core [at_mean_arrival clk]
-set edge_inputs [get_ports -filter "direction == input" {gate_en snp_* dat_gnt rty_*}]
+set edge_inputs [get_ports -filter "direction == input" {gate_en snp_* ack_hold dat_gnt rty_*}]
 set_input_delay {*}$core -max 300 $edge_inputs
 set_input_delay {*}$core -min 0 $edge_inputs
 
-# clk: static settings from the configuration registers
+# clk: static settings from the core-domain copies of the configuration registers
 set setting_inputs [get_ports -filter "direction == input" cfg_*]
 set_input_delay {*}$core -max 600 $setting_inputs
 set_input_delay {*}$core -min 0 $setting_inputs

@@ -223,6 +223,37 @@ a copy of that request's snoops can still reach a core for up to three
 time-out periods and make it give up its line; the home agent must not rely
 on a line granted in that window.
 
+One reissue request is handled at a time, in round robin over the ports. It
+reads the owed mask through the port's scoreboard, whose single read port
+serves an arriving ack first. After four consecutive cycles in which the
+request waits on acks of its port, either for that read or for an ack of the
+same entry under check before the command is sent, the top raises the
+port's ``ack_hold``. The partition then keeps ack flits without data in its
+receive FIFO until the wait has ended, so a stream of acks delays a reissue
+by a bounded time and the normal rates are not slowed.
+
+With no other reissue request in progress, a response credit available and
+no other response waiting, the status 1 response of an entry that has
+reached its limit is on ``rsp_valid`` at most 16 core edges after the edge
+of the port's tick on which its time-out expires, whatever acks arrive:
+
+=========================================== ===============================
+Step                                        Core edges after the tick
+=========================================== ===============================
+``rty_valid`` to the top                    3
+request taken, owed-mask read asked         4
+four refused reads, ``ack_hold`` raised     8
+read granted, after the flits already out   12
+of the FIFO and one granted data flit
+decision, error completion                  14
+response on ``rsp_valid``                   16
+=========================================== ===============================
+
+Without acks in the way the read is granted at edge 5 and the response
+follows at edge 9. A request of another port handled first adds at most 21
+core edges, and more only while its command waits for room in that port's
+command queue.
+
 Owner data
 ~~~~~~~~~~
 
@@ -409,6 +440,50 @@ The counters are cleared by a core reset. Entries held after a reissue or
 an error count as in use in STATUS. With 64 entries, STATUS bits 15:8
 read 0x40.
 
+Register timing
+~~~~~~~~~~~~~~~
+
+Every rising edge of ``cfg_clk`` is also a rising edge of ``clk``. These
+are the shared edges, and the ``clk`` edges between them are the
+intermediate edges. The core-domain values behind the counters and STATUS
+change only at intermediate edges, and written settings enter the core
+domain only at intermediate edges, so no value is sampled at an edge at
+which it changes. Below, core edges are counted from a shared edge ``R``:
+``R-1`` is the intermediate edge before it and ``R-2`` the shared edge
+before that.
+
+Each counted event has a count edge:
+
+============ ===============================================================
+Counter      Count edge of an event
+============ ===============================================================
+``DROPS``\ N the fourth core edge after the dropped ack flit leaves the
+             receive FIFO of port N
+REISSUES     the core edge after the one at which the command goes to its
+             partition (``snp_valid`` rises), which is one edge before its
+             first flit is written into the transmit FIFO when the port's
+             command queue is empty
+ERRORS       the core edge after the one at which the status 1 completion
+             is decided, which puts its response on ``rsp_valid`` when a
+             response credit is available and no other response waits
+============ ===============================================================
+
+A read whose address is taken at ``cfg_clk`` edge ``R`` (``axi_arvalid``
+and ``axi_arready`` high) returns on ``axi_rdata`` the number of events
+since the last core reset whose count edges are at or before core edge
+``R-2``. An event with its count edge at ``R-1`` or ``R`` is first returned
+by a read taken at ``R+2``. Events that share a count edge are counted
+together. STATUS
+bits 7:0 and 19:16 read at ``R`` return the entries in use and the ports
+in link reset as they stood after core edge ``R-2``.
+
+A write taken at ``cfg_clk`` edge ``W`` changes the register at ``W``, and
+a read taken at ``W+2`` or later returns the new value. The core domain
+takes the new value at core edge ``W+1``, so a core register that depends
+on the setting sees it first at edge ``W+2``. This holds for ``gating``,
+TIMEOUT and RETRY alike, and for the defaults restored by a configuration
+reset.
+
 Partition ports
 ---------------
 
@@ -440,6 +515,8 @@ Port               Dir   Width Description
 ``ack_state``      out   2     its line state
 ``ack_data``       out   1     two data beats follow on ``dat_``
 ``ack_lnk_rst``    out   1     the link is in reset, in the core domain
+``ack_hold``       in    1     keep ack flits without data in the receive FIFO
+                               this cycle
 ``dat_req``        out   1     a data-carrying ack flit and both data flits are
                                in the receive FIFO
 ``dat_gnt``        in    1     the top has reserved a line for this port
@@ -494,6 +571,12 @@ restarts it and clears any expiry not yet asked. An ``rty_clr`` stops it for
 good; a command and an ``rty_clr`` for one entry in the same cycle restart
 it. The top ignores a reissue request for an entry
 that owes nothing on the port.
+
+While ``ack_hold`` is high, no ack flit without data leaves the receive
+FIFO at the edge that samples it. A flit that left at an earlier edge still
+shows on ``ack_*`` one edge after it left. Data-grant requests, the three
+flits of a grant and the flush of a reset go on as usual. The top raises
+``ack_hold`` only while a reissue request of this port waits on its acks.
 
 During a link reset ``ack_lnk_rst`` is high, ``snp_ready`` and ``dat_req``
 are low and every time-out of the port is stopped.

@@ -89,6 +89,7 @@ module helenium #(
   logic clk_data;
   logic rst_core;
   logic rst_cfg;
+  logic cfg_edge_next;
   logic core_enable_next;
   logic data_enable_next;
   logic settled;
@@ -98,6 +99,9 @@ module helenium #(
   logic [15:0] cfg_timeout;
   logic [15:0] timeout_setting;
   logic [1:0]  cfg_retry;
+  logic        core_gating;
+  logic [15:0] core_timeout;
+  logic [1:0]  core_retry;
   logic [3:0]  count_drop;
   logic [3:0]  count_reissue;
   logic        count_error;
@@ -121,6 +125,7 @@ module helenium #(
   logic [7:0]    ack_state;
   logic [3:0]    ack_data;
   logic [3:0]    ack_lnk_rst;
+  logic [3:0]    ack_hold;
   logic [3:0]    dat_req;
   logic [3:0]    dat_gnt;
   logic [3:0]    dat_valid;
@@ -264,6 +269,7 @@ module helenium #(
     .data_enable_next (data_enable_next),
     .cfg_clk          (cfg_clk),
     .axi_clk          (axi_clk),
+    .cfg_edge_next    (cfg_edge_next),
     .clk_core         (clk_core),
     .clk_data         (clk_data),
     .rst_core         (rst_core),
@@ -277,6 +283,7 @@ module helenium #(
     .cfg_clk        (cfg_clk),
     .rst_core       (rst_core),
     .rst_cfg        (rst_cfg),
+    .cfg_edge_next  (cfg_edge_next),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),
@@ -304,9 +311,21 @@ module helenium #(
     .cfg_retry      (cfg_retry)
   );
 
+  // settings in the core domain
+  // They are copied only at clk edges that cfg_clk does not share, so a write
+  // reaches every core flop one edge after the register changes, in simulation
+  // and in the layout alike.
+  always_ff @(posedge clk) begin
+    if (!cfg_edge_next) begin
+      core_gating <= cfg_gating;
+      core_timeout <= cfg_timeout;
+      core_retry <= cfg_retry;
+    end
+  end
+
   // The configuration registers take their reset on the first cfg_clk edges
   // after a core reset, so the tick period reads as 0 (acting as 16) until then.
-  assign timeout_setting = settled ? cfg_timeout : 16'd0;
+  assign timeout_setting = settled ? core_timeout : 16'd0;
 
   // request intake
   helenium_intake u_intake (
@@ -555,7 +574,7 @@ module helenium #(
   helenium_reissue u_reissue (
     .clk             (clk_core),
     .rst             (rst_core),
-    .cfg_retry       (cfg_retry),
+    .cfg_retry       (core_retry),
     .rty_valid       (rty_valid),
     .rty_ready       (rty_ready),
     .rty_entry       (rty_entry),
@@ -595,6 +614,7 @@ module helenium #(
     .count_reissue   (count_reissue),
     .error_valid     (error_valid),
     .error_entry     (error_entry),
+    .ack_hold        (ack_hold),
     .busy_port       (reissue_port_busy),
     .busy            (reissue_busy)
   );
@@ -667,7 +687,7 @@ module helenium #(
   helenium_gate_predict u_gate_predict (
     .clk                 (clk),
     .rst                 (rst_core),
-    .cfg_gating          (cfg_gating),
+    .cfg_gating          (core_gating),
     .req_valid           (req_valid),
     .rsp_credit          (rsp_credit),
     .intake_busy         (intake_busy),
@@ -713,6 +733,7 @@ module helenium #(
     .ack_state     (ack_state[1:0]),
     .ack_data      (ack_data[0]),
     .ack_lnk_rst   (ack_lnk_rst[0]),
+    .ack_hold      (ack_hold[0]),
     .dat_req       (dat_req[0]),
     .dat_gnt       (dat_gnt[0]),
     .dat_valid     (dat_valid[0]),
@@ -759,6 +780,7 @@ module helenium #(
     .ack_state     (ack_state[3:2]),
     .ack_data      (ack_data[1]),
     .ack_lnk_rst   (ack_lnk_rst[1]),
+    .ack_hold      (ack_hold[1]),
     .dat_req       (dat_req[1]),
     .dat_gnt       (dat_gnt[1]),
     .dat_valid     (dat_valid[1]),
@@ -805,6 +827,7 @@ module helenium #(
     .ack_state     (ack_state[5:4]),
     .ack_data      (ack_data[2]),
     .ack_lnk_rst   (ack_lnk_rst[2]),
+    .ack_hold      (ack_hold[2]),
     .dat_req       (dat_req[2]),
     .dat_gnt       (dat_gnt[2]),
     .dat_valid     (dat_valid[2]),
@@ -851,6 +874,7 @@ module helenium #(
     .ack_state     (ack_state[7:6]),
     .ack_data      (ack_data[3]),
     .ack_lnk_rst   (ack_lnk_rst[3]),
+    .ack_hold      (ack_hold[3]),
     .dat_req       (dat_req[3]),
     .dat_gnt       (dat_gnt[3]),
     .dat_valid     (dat_valid[3]),

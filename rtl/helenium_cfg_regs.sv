@@ -5,6 +5,7 @@ module helenium_cfg_regs #(
   input  logic        cfg_clk,
   input  logic        rst_core,
   input  logic        rst_cfg,
+  input  logic        cfg_edge_next,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -66,6 +67,10 @@ module helenium_cfg_regs #(
   logic [3:0]  reissue_pulse;
   logic        error_pulse;
   logic [2:0]  reissue_count;
+  logic [3:0]  drop_held;
+  logic [2:0]  reissue_held;
+  logic        error_held;
+  logic [11:0] status_seen;
   logic [31:0] drops [4];
   logic [31:0] reissues;
   logic [31:0] errors;
@@ -132,11 +137,17 @@ module helenium_cfg_regs #(
     end
   end
 
+  // The counters change only at clk edges that cfg_clk does not share: the
+  // events registered before a shared edge are held and added one edge later.
+  // A read then takes the same value in simulation and in the layout.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       drop_pulse <= 4'b0;
       reissue_pulse <= 4'b0;
       error_pulse <= 1'b0;
+      drop_held <= 4'b0;
+      reissue_held <= 3'd0;
+      error_held <= 1'b0;
       for (int port = 0; port < 4; port++) begin
         drops[port] <= 32'd0;
       end
@@ -146,11 +157,24 @@ module helenium_cfg_regs #(
       drop_pulse <= count_drop;
       reissue_pulse <= count_reissue;
       error_pulse <= count_error;
-      for (int port = 0; port < 4; port++) begin
-        drops[port] <= drops[port] + 32'(drop_pulse[port]);
+      if (cfg_edge_next) begin
+        drop_held <= drop_pulse;
+        reissue_held <= reissue_count;
+        error_held <= error_pulse;
+      end else begin
+        for (int port = 0; port < 4; port++) begin
+          drops[port] <= drops[port] + 32'(2'(drop_pulse[port]) + 2'(drop_held[port]));
+        end
+        reissues <= reissues + 32'(4'(reissue_count) + 4'(reissue_held));
+        errors <= errors + 32'(2'(error_pulse) + 2'(error_held));
       end
-      reissues <= reissues + 32'(reissue_count);
-      errors <= errors + 32'(error_pulse);
+    end
+  end
+
+  // status, loaded at the same edges
+  always_ff @(posedge clk) begin
+    if (!cfg_edge_next) begin
+      status_seen <= {lnk_rst, entries_in_use};
     end
   end
 
@@ -158,13 +182,12 @@ module helenium_cfg_regs #(
   assign read_take = read_ready & axi_arvalid;
   assign read_word = axi_araddr[7:2];
 
-  // clk-domain values are read directly, as cfg_clk edges fall on clk edges
   always_comb begin
     case (read_word)
       CTRL:     read_value = {31'd0, gating};
       TIMEOUT:  read_value = {16'd0, timeout};
       RETRY:    read_value = {30'd0, retry};
-      STATUS:   read_value = {12'd0, lnk_rst, ENTRIES_LOW, entries_in_use};
+      STATUS:   read_value = {12'd0, status_seen[11:8], ENTRIES_LOW, status_seen[7:0]};
       DROPS0:   read_value = drops[0];
       DROPS1:   read_value = drops[1];
       DROPS2:   read_value = drops[2];

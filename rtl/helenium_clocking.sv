@@ -8,6 +8,7 @@ module helenium_clocking (
   input  logic data_enable_next,
   output logic cfg_clk,
   output logic axi_clk,
+  output logic cfg_edge_next,
   output logic clk_core,
   output logic clk_data,
   output logic rst_core,
@@ -17,6 +18,7 @@ module helenium_clocking (
   logic core_reset_n;
   logic cfg_reset_n;
   logic divided;
+  logic phase;
   logic cfg_clk_selected;
   logic core_enable;
   logic data_enable;
@@ -40,6 +42,19 @@ module helenium_clocking (
       divided <= ~divided;
     end
   end
+
+  // A copy of the divider tells the core logic that the coming clk edge
+  // raises cfg_clk, so that values crossing between the two clocks change only
+  // at the other edges. The copy keeps data loads off the clock source.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  assign cfg_edge_next = ~phase & ~rst_core;
 
   helenium_clock_mux u_cfg_clock_mux (
     .clk_func    (divided),

@@ -14,6 +14,7 @@ module helenium_port_receive (
   output logic [1:0]       ack_state,
   output logic             ack_data,
   output logic             ack_lnk_rst,
+  input  logic             ack_hold,
   output logic             dat_req,
   input  logic             dat_gnt,
   output logic             dat_valid,
@@ -51,7 +52,7 @@ module helenium_port_receive (
     end
   end
   assign accept = !core_reset && !link_reset && !dat_req && !grace && !beat_first && !beat_second && (level != 4'd0);
-  assign read_ack = accept && !head_has_data;
+  assign read_ack = accept && !head_has_data && !ack_hold;
   assign request = accept && head_has_data && (level >= 4'd3);
 
   // the top registers its grant from dat_req, so a grant can still come on the

@@ -54,6 +54,9 @@ module helenium_reissue (
   output logic         error_valid,
   output logic [6:0]   error_entry,
 
+  // ack reads held back in a partition
+  output logic [3:0]   ack_hold,
+
   output logic [3:0]   busy_port,
   output logic         busy
 );
@@ -85,6 +88,8 @@ module helenium_reissue (
   logic        at_limit;
   logic        ack_now;
   logic        write_now;
+  logic        ack_wait;
+  logic [1:0]  wait_count;
 
   // round robin over the ports
   always_comb begin
@@ -205,6 +210,28 @@ module helenium_reissue (
   end
 
   assign error_entry = entry;
+
+  // ack hold
+  // Acks keep the scoreboard read port and hold off a reissue of the same
+  // entry. After four cycles in a row of waiting on them, the port is told to
+  // keep its ack flits in the receive FIFO until the wait ends, which bounds
+  // the wait whatever the die sends.
+  assign ack_wait = ((state == TAKE || state == READ) && !read_grant[port]) ||
+                    (state == ISSUE && command_free[port] && !cleared && !clear_now && ack_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 2'd0;
+      ack_hold <= 4'd0;
+    end else begin
+      if (!ack_wait) begin
+        wait_count <= 2'd0;
+      end else if (wait_count != 2'd3) begin
+        wait_count <= wait_count + 2'd1;
+      end
+      ack_hold <= (ack_wait && (ack_hold != 4'd0 || wait_count == 2'd3)) ? port_hot : 4'd0;
+    end
+  end
 
   // time-out clears after an error
   always_ff @(posedge clk) begin
