@@ -141,6 +141,13 @@ check-vt: finish-port finish-top
 	  echo "the SLVT check passed a partition of SLVT cells"; exit 1; \
 	fi
 
+# static IR drop of the hierarchy from both sign-off runs, and once on a top
+# over its share and on a report without the figure, which must fail
+.PHONY: ir-total
+ir-total:
+	python3 scripts/ir_total.py $(SIGNOFF_DIR)/helenium_port/report.json $(SIGNOFF_DIR)/helenium/report.json
+	tests/ir_total.sh $(SIGNOFF_DIR)/helenium_port/report.json
+
 # flat timing of the top with its four partitions read as gate netlists, in
 # both modes at the slow and fast corners, from the sign-off runs' layouts and
 # parasitics; FLAT_INPUTS=$(BUILD) takes the layout flow's outputs instead
@@ -188,8 +195,10 @@ signoff: views-port finish-top
 	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
+	$(MAKE) --no-print-directory ir-total || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
