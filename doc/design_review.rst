@@ -104,14 +104,18 @@ M3    With two allocation slots per scoreboard, ack      serious  Four allocatio
 M4    ``req_ready``, ``pN_rx_ready`` and ``pN_tx_valid`` serious  Each is also cut by its reset synchronizer's output,   bench runs ``reset_core`` and
       are registers cleared one edge after a reset                which falls as soon as the reset is asserted.          ``reset_link``
       asserts, so a transfer is taken at that edge.
-M5    The configuration registers on the divided clock   minor    None. The counters are statistics, no rule of the      sign-off ``slack`` (core to
-      read the core domain's counters at a shared edge.           interface depends on that cycle, and the paths are     configuration clock, both ways)
-      A zero-delay simulation, of the RTL or a netlist,           timed both ways at every corner.
-      takes the value from after the edge, one cycle
-      later than the layout does.
-M6    A die that acks one scoreboard bank in every       minor    None. The read waits only while every cycle            bench run ``reset_during_ack_storm``,
-      cycle stops the reissue read that waits for a               carries an ack to that bank, which repeated or         whose first version stalled for 768
-      free cycle of that bank, and with it the                    stray acks sustain and the normal rates do not.        cycles
-      reissues and error completions of every port.               The interface bounds no time from expiry to
-                                                                  status 1.
+M5    The configuration registers on the divided clock   minor    The clocking exports the divider's phase. The counters bench run ``config``; sign-off ``slack``
+      read the core domain's counters and status at an            add the events of both cycles at the clk edge that     (core to configuration clock, both ways)
+      edge shared with clk, and the core logic reads the          cfg_clk does not share, STATUS is read through a
+      settings at it. A zero-delay simulation, of the             register loaded at those edges, and the settings enter
+      RTL or a netlist, takes the value from after the            the core domain through copies loaded at them. Every
+      edge, the layout from before it, so a read of a             path stays a one-cycle path.
+      counting counter and the first cycle of a new
+      setting differ by one cycle.
+M6    A die that acks one port's scoreboard in every     serious  After four cycles in a row in which the reissue unit   bench run ``reset_during_ack_storm``
+      cycle holds off the reissue read, which waits for           waits on a port's acks, the top raises that port's
+      a cycle of the read port without an ack, and with           ``ack_hold``, and the partition keeps ack flits
+      it the reissues and error completions of every              without data in its receive FIFO until the wait ends.
+      port.                                                       The status 1 response follows the expiring tick within
+                                                                  16 cycles.
 ===== ================================================== ======== ====================================================== ==========================================
