@@ -118,4 +118,10 @@ M6    A die that acks one port's scoreboard in every     serious  After four cyc
       it the reissues and error completions of every              without data in its receive FIFO until the wait ends.
       port.                                                       The status 1 response follows the expiring tick within
                                                                   16 cycles.
+M7    A reissue request of port 0 waits while the        serious  While a port is in link reset, or its pending bits     bench run ``reset_link``
+      reissue unit serves port 3, and port 0's link is            are still being cleared after one, the reissue unit
+      reset. The unit takes the request after the                 sends no command on it and drops the request, as for
+      reset, before the clearing lap reaches its entry            an entry that owes nothing. An entry at its limit
+      (56), so a snoop crosses the link after the reset           still completes with status 1.
+      for a request that then completes with status 2.
 ===== ================================================== ======== ====================================================== ==========================================

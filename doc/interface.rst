@@ -369,7 +369,10 @@ has been asserted while the core was out of reset. The adapter answers a high
 core is still in reset, the request stays high and it resets again.
 
 During a link reset of port N, and until no entry is pending on port N
-after it, requests that target die N wait at the intake. Snoop commands
+after it, requests that target die N wait at the intake and no reissue
+command is sent on port N. A reissue request of port N taken in that time is
+dropped, as one for an entry that owes nothing, unless the entry has reached
+its limit, in which case it completes with status 1. Snoop commands
 queued for port N when its link reset starts are dropped, so no snoop of a
 request that the reset completed with status 2 crosses the link after it. Requests that owe acks on
 port N are completed with status 2 as soon as their other ports have
@@ -463,9 +466,11 @@ REISSUES     the core edge after the one at which the command goes to its
              partition (``snp_valid`` rises), which is one edge before its
              first flit is written into the transmit FIFO when the port's
              command queue is empty
-ERRORS       the core edge after the one at which the status 1 completion
-             is decided, which puts its response on ``rsp_valid`` when a
-             response credit is available and no other response waits
+ERRORS       the core edge that puts the status 1 response on ``rsp_valid``
+             when a response credit is available and no other response
+             waits, two edges after the edge at which the error is decided
+             (edges 16 and 14 in the table under Time-out and reissue). A
+             response that waits does not move the count edge.
 ============ ===============================================================
 
 A read whose address is taken at ``cfg_clk`` edge ``R`` (``axi_arvalid``

@@ -600,6 +600,7 @@ module helenium #(
     .slow_valid      (slow_valid),
     .slow_entry      (slow_entry),
     .slow_mask       (slow_mask),
+    .port_block      (port_block),
     .command_free    (command_free),
     .snp_valid       (snp_valid),
     .snp_ready       (snp_ready),

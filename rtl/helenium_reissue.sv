@@ -36,6 +36,9 @@ module helenium_reissue (
   input  logic [6:0]   slow_entry,
   input  logic [3:0]   slow_mask,
 
+  // link resets and their clearing laps
+  input  logic [3:0]   port_block,
+
   // command to the port
   input  logic [3:0]   command_free,
   input  logic [3:0]   snp_valid,
@@ -77,6 +80,7 @@ module helenium_reissue (
   logic [6:0]  entry;
   logic        cleared;
   logic        clear_now;
+  logic        dropped;
   logic [1:0]  next_port;
   logic        next_found;
   logic [3:0]  hold_valid;
@@ -106,6 +110,12 @@ module helenium_reissue (
   // clears of the port's pending bit
   assign clear_now = (done_valid[port] && done_entry[7*port +: 7] == entry) || (slow_valid && slow_mask[port] && slow_entry == entry);
 
+  // A port in link reset, or in the lap that clears its pending bits after
+  // one, gets no reissue. Every entry pending on it is cleared by that lap,
+  // and a copy sent before the lap reaches the entry would cross the link
+  // after the reset.
+  assign dropped = cleared || clear_now || port_block[port];
+
   assign read_entry = entry;
   assign read_request = (state == TAKE || state == READ) ? 4'(1) << port : 4'd0;
   assign intake_read = read_grant[port] && (state == TAKE || state == READ);
@@ -121,7 +131,7 @@ module helenium_reissue (
   // checked.
   assign ack_now = ack_valid[port] && write_entry[7*port +: 7] == entry;
   assign write_now = ack_now && write_valid[port];
-  assign issue_valid = state == ISSUE && command_free[port] && !cleared && !clear_now && !ack_now;
+  assign issue_valid = state == ISSUE && command_free[port] && !dropped && !ack_now;
   assign issue_port = port;
   assign issue_entry = entry;
 
@@ -173,7 +183,7 @@ module helenium_reissue (
             reserve <= 4'd0;
             count_reissue <= 4'(1) << port;
             state <= HOLD;
-          end else if (cleared || clear_now) begin
+          end else if (dropped) begin
             reserve <= 4'd0;
             state <= IDLE;
           end
@@ -217,7 +227,7 @@ module helenium_reissue (
   // keep its ack flits in the receive FIFO until the wait ends, which bounds
   // the wait whatever the die sends.
   assign ack_wait = ((state == TAKE || state == READ) && !read_grant[port]) ||
-                    (state == ISSUE && command_free[port] && !cleared && !clear_now && ack_now);
+                    (state == ISSUE && command_free[port] && !dropped && ack_now);
 
   always_ff @(posedge clk) begin
     if (rst) begin
