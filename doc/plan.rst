@@ -268,16 +268,58 @@ Floorplan
 ---------
 
 The four partitions are stacked against the north-east corner, ``u_port0`` at
-the top, with channels of 10.8 um (12 um at most). Each is near-square at
-58% utilization. The top's
-logic and macros fill a strip on the west. Each partition's two scoreboard
-macros stand at its height in the strip's east column with their pins facing
-west, and the intake and data-buffer macros stand in the west column at the
-middle of the stack with their pins facing east. The logic sits between the columns.
-The 256-bit data buses from the partitions run vertically on M5 and M7 to
-the buffer, with a retiming register at mid-height on every port so that all
-ports have the same latency. Requests and responses are on the west edge
-along the stack's height, links on the east edge at their partition, and
+the top, with channels of 11.88 um (12 um at most) between them and on their
+west. Each is near-square at 58% utilization. A column of rows east of the
+stack holds the buffers of the link ports. The top's macros and cells fill
+the strip west of the stack and the rows below it, so that the top's data
+flow runs over the whole height of the die. Requests enter on the north half
+of the west edge beside the intake macros. Snoop commands and acks pass
+between each partition and the scoreboard pair at its own height. Owner data
+come down the channel west of the stack to the data buffer in the rows below
+it, and the responses and data leave on the south half of the west edge.
+
+Macros are placed by what they connect to, not by name:
+
+==================== ===== ======================================= =================
+Macros               Count Found as                                Placed
+==================== ===== ======================================= =================
+scoreboard           8     read address driven by one partition    strip's east
+                           through logic alone                     column, at that
+                                                                   partition's
+                                                                   height, pins west
+data buffer          4     read data reaching ``rsp_dat_data``     row along the
+                           through one register                    south edge, equal
+                                                                   gaps, each facing
+                                                                   the foot of the
+                                                                   channel
+intake               2     the rest                                north-west corner
+                                                                   beside
+                                                                   ``u_port0``, pins
+                                                                   east
+==================== ===== ======================================= =================
+
+The beats of all four ports share the one retiming register in front of the
+buffer, so every port has the same latency wherever the register is placed.
+It is placed near the foot of the channel, where the four buses meet. Each
+register file is moved by whole sites so that its column of M4 pins lies
+midway between two M5 tracks. Where a track crossed the pins, detailed
+routing failed the M4 spacing rules at them.
+
+=========== ==================================================================
+Edge        Pins
+=========== ==================================================================
+west        ``req_data`` at the north end, then ``req_ready`` and
+            ``req_valid``, ``clk`` and ``rst_n`` at the middle, then the
+            response valids, credits and tags, ``scan_*``, ``rsp_data`` and
+            ``rsp_dat_data`` at the south end
+east        each link port level with its own partition, transmit above and
+            receive below
+north       AXI4-Lite and ``axi_clk``, reads to the west, writes to the east
+=========== ==================================================================
+
+The valids and credits stand next to the clock because they also wake the
+regional gates, whose enable flops sit near the middle of the strip. The
+requests and responses are on the west edge, the links on the east edge and
 AXI4-Lite on the north edge.
 
 Sizes as built
@@ -288,33 +330,31 @@ With ``ENTRIES`` at 64, a partition synthesizes to 16,625 cells and
 69.1 um square at 58%, so its die is 71.28 um square with margins of
 1.08 um.
 
-The top's die follows from the partitions:
+The top's die follows from the stack, the data buffer's row and the height
+over width:
 
 ========================== ====================================================== ===========
 Part                       Derivation                                             Size, um
 ========================== ====================================================== ===========
-stack of partitions        4 x 71.28 + 3 channels of 10.8                         317.52
-band of the top's logic    5,761.7 um2 of own cells with scan flops, at 60%,      30.24
-                           over the stack's height
-strip                      band, and two columns of 8.36 um register files with   55.30
-                           2 um halos, rounded up to 0.432 um
-core width                 strip + channel 10.8 + partition 71.28 + column of     143.86
-                           6.48 for the link port buffers
-core height                2.6 x core width, in whole rows below the stack        374.22
-                           (210 rows of 0.27 um)
-die                        core + margins of 2.16 um                              148.18 x
-                                                                                  378.54
+stack of partitions        4 x 71.28 + 3 channels of 11.88                        320.76
+rows below the stack       128x64 macro of 33.6 with 2 um halos and a channel of  49.68
+                           11.88, in whole rows (184 rows of 0.27)
+die height                 stack + rows below + margins of 2.16                   374.76
+stack column               channel 11.88 + partition 71.28 + link port buffer     89.64
+                           column 6.48
+strip                      die height / 2.75 - margins - stack column, rounded    41.90
+                           down to 0.432
+die width                  strip + stack column + margins                         135.86
 ========================== ====================================================== ===========
 
-The die is 56,090 um2 and 2.56 times as tall as wide. The stack stands
-against the north edge, where the configuration registers sit at the
-AXI4-Lite pins and reach every partition in one cycle, and the rows below it
-hold little logic, since the top's cells stay beside the data buffer and the
-scoreboards. A band at 50% and a core only as tall as the stack gave
-154.2 by 321.8 um, 2.1 times as tall as wide, because the top's own logic is
-about three times its estimate (``runs/entries-sizing.rst``). Narrower
-bands at the same area failed setup at global routing
-(``runs/top-aspect.rst``).
+The die is 135.86 by 374.76 um, 50,916 um2 and 2.76 times as tall as wide.
+What the strip and the rows below the stack leave free of macros and their
+halos is 14,162 um2, and the top's own cells with their scan flops
+(5,761.7 um2) fill 40.7% of it, against a limit of 50% that the floorplan
+script enforces. Placement packs them at a density of 0.56, so that the
+cells spread into the rows below the stack rather than crowding the band
+beside ``u_port1`` and ``u_port2``. The trials that led to this floorplan
+are kept in the run record "Top floorplan over the whole height".
 
 Clock structure as built
 ~~~~~~~~~~~~~~~~~~~~~~~~

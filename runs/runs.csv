@@ -32,3 +32,15 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 21,helenium,64,sign-off,59221,31958,0.59,0.089,0.000,0.013,,0,SIGNOFF FAIL: 27 passed; sdc (shift link budgets) levels and record; see top-signoff-2.rst
 22,helenium_port,64,sign-off,23129,3288,0.69,0.004,0.000,0.004,0,0,SIGNOFF PASS: 26 passed; clean make signoff of ce5e509
 23,helenium,64,sign-off,59221,31958,0.59,0.089,0.000,0.013,,0,SIGNOFF PASS: 29 passed; same layout with the shift constraints of 7fe2d81; see top-signoff-2.rst
+24,helenium,64,global route,,32129,0.68,0.019,0.000,0.013,131,,full-height floorplan trial 1: buffer row below the stack; die 131.33 x 374.49 (2.85); trials in the run record of the top floorplan
+25,helenium,64,global route,,32217,0.69,-0.075,-2.792,0.015,32,,trial 2: placement density 0.56; entry lookups to scoreboard 3 miss
+26,helenium,64,global route,,32182,0.68,0.006,0.000,0.015,39,,trial 3: density 0.60 and channels of 11.88 um; scoreboard logic in the channel
+27,helenium,64,global route,,32327,0.68,-0.032,-0.043,-0.006,835,,trial 4: scoreboards facing the partitions; M6 overflow
+28,helenium,64,global route,,32343,0.68,-0.055,-0.306,0.015,38,,trial 5: scoreboards in the west column
+29,helenium,64,global route,,32063,0.66,0.014,0.000,0.015,390,,trial 6: strip from the ratio 2.75; die 135.86 x 374.76 (2.76)
+30,helenium,64,detailed route,,32306,0.66,-0.009,-0.024,0.008,114,343,trial 7: density 0.56; configuration fan-out to u_port3 misses; M4 faults at a mirrored buffer macro
+31,helenium,64,detailed route,,32220,0.66,0.000,0.000,0.010,194,1037,trial 8: buffer macros below the stack only
+32,helenium,64,detailed route,,32270,0.66,-0.007,-0.007,0.006,236,134,trial 9: register-file pins between M5 tracks
+33,helenium,64,final,59753,32174,0.66,0.020,0.000,0.006,137,0,trial 10: trial 7 with register-file pins between M5 tracks; routed clean; electrical fails on scan_mode slew
+34,helenium,64,final,60990,32144,0.66,0.038,0.000,0.010,134,0,trial 11 (chosen): trial 10 with scan_mode buffered by a trunk; routed clean
+35,helenium,64,sign-off,60990,32144,0.66,0.041,0.000,0.010,,,slack and electrical only: SIGNOFF PARTIAL with both passed; trial 11 of the full-height floorplan

@@ -156,8 +156,9 @@ if {$design eq "helenium_port"} {
   report_rule outline [expr {$aspect >= 0.9 && $aspect <= 1.1}] \
     [format "core %.1f x %.1f um, height over width %.2f, target 0.9 to 1.1" [microns [$core dx]] [microns [$core dy]] $aspect]
 } else {
-  report_rule outline [expr {$aspect >= 2.5 && $aspect <= 3.5}] \
-    [format "core %.1f x %.1f um, height over width %.2f, target about 3" [microns [$core dx]] [microns [$core dy]] $aspect]
+  set outline [expr {double([$die dy]) / [$die dx]}]
+  report_rule outline [expr {$outline >= 2.7 && $outline <= 3.3}] \
+    [format "die %.2f x %.2f um, height over width %.2f, target 3 within 10%% (2.7 to 3.3)" [microns [$die dx]] [microns [$die dy]] $outline]
 }
 
 # pin sides
@@ -216,17 +217,15 @@ if {[llength $register_files]} {
       "[llength $intruders] cells within $halo_x by $halo_y um of [llength $register_files] register files[expr {[llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : ""}]"
   }
 
-  set logic_x 0.0
-  foreach inst $logic {
-    set logic_x [expr {$logic_x + [lindex [centre [$inst getBBox]] 0]}]
-  }
-  set logic_x [expr {$logic_x / max(1, [llength $logic])}]
+  # each register file is judged against the cells on its own signal nets
   set turned {}
   foreach macro $register_files {
     lassign [centre [$macro getBBox]] macro_x macro_y
     set pin_x 0.0
     set pin_y 0.0
     set pins 0
+    set logic_x 0.0
+    set cells 0
     foreach iterm [$macro getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} {
         continue
@@ -235,7 +234,18 @@ if {[llength $register_files]} {
       set pin_x [expr {$pin_x + $x}]
       set pin_y [expr {$pin_y + $y}]
       incr pins
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $macro && ![[$inst getMaster] isBlock]} {
+          set logic_x [expr {$logic_x + [lindex [centre [$inst getBBox]] 0]}]
+          incr cells
+        }
+      }
     }
+    set logic_x [expr {$cells ? $logic_x / $cells : $macro_x}]
     set offset_x [expr {$pin_x / $pins - $macro_x}]
     set offset_y [expr {$pin_y / $pins - $macro_y}]
     if {abs($offset_x) <= abs($offset_y) || $offset_x * ($logic_x - $macro_x) <= 0} {

@@ -19,8 +19,8 @@ sdc = ["constraints/helenium.shift.sdc"]
 # points along each. The two source lists are written by
 # scripts/bump_sources.py (make bump-sources) from the top's floorplan.
 [power]
-sources.VDD = [["M9", 30.160, 8.270], ["M9", 30.160, 11.270], ["M9", 30.160, 14.270], ["M9", 30.160, 17.270], ["M9", 30.160, 20.270], ["M9", 24.160, 8.270], ["M9", 24.160, 11.270], ["M9", 24.160, 14.270], ["M9", 24.160, 17.270], ["M9", 24.160, 20.270], ["M9", 18.160, 8.270], ["M9", 18.160, 11.270], ["M9", 18.160, 14.270], ["M9", 18.160, 17.270], ["M9", 18.160, 20.270], ["M9", 30.160, 58.270], ["M9", 30.160, 61.270], ["M9", 30.160, 64.270], ["M9", 30.160, 67.270], ["M9", 30.160, 70.270], ["M9", 24.160, 58.270], ["M9", 24.160, 61.270], ["M9", 24.160, 64.270], ["M9", 24.160, 67.270], ["M9", 24.160, 70.270], ["M9", 18.160, 58.270], ["M9", 18.160, 61.270], ["M9", 18.160, 64.270], ["M9", 18.160, 67.270], ["M9", 18.160, 70.270], ["M9", 30.160, 108.270], ["M9", 30.160, 111.270], ["M9", 30.160, 114.270], ["M9", 30.160, 117.270], ["M9", 30.160, 120.270], ["M9", 24.160, 108.270], ["M9", 24.160, 111.270], ["M9", 24.160, 114.270], ["M9", 24.160, 117.270], ["M9", 24.160, 120.270], ["M9", 18.160, 108.270], ["M9", 18.160, 111.270], ["M9", 18.160, 114.270], ["M9", 18.160, 117.270], ["M9", 18.160, 120.270], ["M9", 30.160, 158.270], ["M9", 30.160, 161.270], ["M9", 30.160, 164.270], ["M9", 30.160, 167.270], ["M9", 30.160, 170.270], ["M9", 24.160, 158.270], ["M9", 24.160, 161.270], ["M9", 24.160, 164.270], ["M9", 24.160, 167.270], ["M9", 24.160, 170.270], ["M9", 18.160, 158.270], ["M9", 18.160, 161.270], ["M9", 18.160, 164.270], ["M9", 18.160, 167.270], ["M9", 18.160, 170.270], ["M9", 30.160, 208.270], ["M9", 30.160, 211.270], ["M9", 30.160, 214.270], ["M9", 30.160, 217.270], ["M9", 30.160, 220.270], ["M9", 24.160, 208.270], ["M9", 24.160, 211.270], ["M9", 24.160, 214.270], ["M9", 24.160, 217.270], ["M9", 24.160, 220.270], ["M9", 18.160, 208.270], ["M9", 18.160, 211.270], ["M9", 18.160, 214.270], ["M9", 18.160, 217.270], ["M9", 18.160, 220.270], ["M9", 30.160, 258.270], ["M9", 30.160, 261.270], ["M9", 30.160, 264.270], ["M9", 30.160, 267.270], ["M9", 30.160, 270.270], ["M9", 24.160, 258.270], ["M9", 24.160, 261.270], ["M9", 24.160, 264.270], ["M9", 24.160, 267.270], ["M9", 24.160, 270.270], ["M9", 18.160, 258.270], ["M9", 18.160, 261.270], ["M9", 18.160, 264.270], ["M9", 18.160, 267.270], ["M9", 18.160, 270.270], ["M9", 30.160, 308.270], ["M9", 30.160, 311.270], ["M9", 30.160, 314.270], ["M9", 30.160, 317.270], ["M9", 30.160, 320.270], ["M9", 24.160, 308.270], ["M9", 24.160, 311.270], ["M9", 24.160, 314.270], ["M9", 24.160, 317.270], ["M9", 24.160, 320.270], ["M9", 18.160, 308.270], ["M9", 18.160, 311.270], ["M9", 18.160, 314.270], ["M9", 18.160, 317.270], ["M9", 18.160, 320.270], ["M9", 30.160, 358.270], ["M9", 30.160, 361.270], ["M9", 30.160, 364.270], ["M9", 30.160, 367.270], ["M9", 30.160, 370.270], ["M9", 24.160, 358.270], ["M9", 24.160, 361.270], ["M9", 24.160, 364.270], ["M9", 24.160, 367.270], ["M9", 24.160, 370.270], ["M9", 18.160, 358.270], ["M9", 18.160, 361.270], ["M9", 18.160, 364.270], ["M9", 18.160, 367.270], ["M9", 18.160, 370.270], ["M9", 54.160, 33.270], ["M9", 54.160, 36.270], ["M9", 54.160, 39.270], ["M9", 54.160, 42.270], ["M9", 54.160, 45.270], ["M9", 48.160, 33.270], ["M9", 48.160, 36.270], ["M9", 48.160, 39.270], ["M9", 48.160, 42.270], ["M9", 48.160, 45.270], ["M9", 42.160, 33.270], ["M9", 42.160, 36.270], ["M9", 42.160, 39.270], ["M9", 42.160, 42.270], ["M9", 42.160, 45.270], ["M9", 54.160, 83.270], ["M9", 54.160, 86.270], ["M9", 54.160, 89.270], ["M9", 54.160, 92.270], ["M9", 54.160, 95.270], ["M9", 48.160, 83.270], ["M9", 48.160, 86.270], ["M9", 48.160, 89.270], ["M9", 48.160, 92.270], ["M9", 48.160, 95.270], ["M9", 42.160, 83.270], ["M9", 42.160, 86.270], ["M9", 42.160, 89.270], ["M9", 42.160, 92.270], ["M9", 42.160, 95.270], ["M9", 54.160, 133.270], ["M9", 54.160, 136.270], ["M9", 54.160, 139.270], ["M9", 54.160, 142.270], ["M9", 54.160, 145.270], ["M9", 48.160, 133.270], ["M9", 48.160, 136.270], ["M9", 48.160, 139.270], ["M9", 48.160, 142.270], ["M9", 48.160, 145.270], ["M9", 42.160, 133.270], ["M9", 42.160, 136.270], ["M9", 42.160, 139.270], ["M9", 42.160, 142.270], ["M9", 42.160, 145.270], ["M9", 54.160, 183.270], ["M9", 54.160, 186.270], ["M9", 54.160, 189.270], ["M9", 54.160, 192.270], ["M9", 54.160, 195.270], ["M9", 48.160, 183.270], ["M9", 48.160, 186.270], ["M9", 48.160, 189.270], ["M9", 48.160, 192.270], ["M9", 48.160, 195.270], ["M9", 42.160, 183.270], ["M9", 42.160, 186.270], ["M9", 42.160, 189.270], ["M9", 42.160, 192.270], ["M9", 42.160, 195.270], ["M9", 54.160, 233.270], ["M9", 54.160, 236.270], ["M9", 54.160, 239.270], ["M9", 54.160, 242.270], ["M9", 54.160, 245.270], ["M9", 48.160, 233.270], ["M9", 48.160, 236.270], ["M9", 48.160, 239.270], ["M9", 48.160, 242.270], ["M9", 48.160, 245.270], ["M9", 42.160, 233.270], ["M9", 42.160, 236.270], ["M9", 42.160, 239.270], ["M9", 42.160, 242.270], ["M9", 42.160, 245.270], ["M9", 54.160, 283.270], ["M9", 54.160, 286.270], ["M9", 54.160, 289.270], ["M9", 54.160, 292.270], ["M9", 54.160, 295.270], ["M9", 48.160, 283.270], ["M9", 48.160, 286.270], ["M9", 48.160, 289.270], ["M9", 48.160, 292.270], ["M9", 48.160, 295.270], ["M9", 42.160, 283.270], ["M9", 42.160, 286.270], ["M9", 42.160, 289.270], ["M9", 42.160, 292.270], ["M9", 42.160, 295.270], ["M9", 54.160, 333.270], ["M9", 54.160, 336.270], ["M9", 54.160, 339.270], ["M9", 54.160, 342.270], ["M9", 54.160, 345.270], ["M9", 48.160, 333.270], ["M9", 48.160, 336.270], ["M9", 48.160, 339.270], ["M9", 48.160, 342.270], ["M9", 48.160, 345.270], ["M9", 42.160, 333.270], ["M9", 42.160, 336.270], ["M9", 42.160, 339.270], ["M9", 42.160, 342.270], ["M9", 42.160, 345.270], ["M9", 78.160, 8.270], ["M9", 78.160, 11.270], ["M9", 78.160, 14.270], ["M9", 78.160, 17.270], ["M9", 78.160, 20.270], ["M9", 72.160, 8.270], ["M9", 72.160, 11.270], ["M9", 72.160, 14.270], ["M9", 72.160, 17.270], ["M9", 72.160, 20.270], ["M9", 66.160, 8.270], ["M9", 66.160, 11.270], ["M9", 66.160, 14.270], ["M9", 66.160, 17.270], ["M9", 66.160, 20.270], ["M9", 78.160, 58.270], ["M9", 78.160, 61.270], ["M9", 78.160, 64.270], ["M9", 78.160, 67.270], ["M9", 78.160, 70.270], ["M9", 72.160, 58.270], ["M9", 72.160, 61.270], ["M9", 72.160, 64.270], ["M9", 72.160, 67.270], ["M9", 72.160, 70.270], ["M9", 66.160, 58.270], ["M9", 66.160, 61.270], ["M9", 66.160, 64.270], ["M9", 66.160, 67.270], ["M9", 66.160, 70.270], ["M9", 78.160, 108.270], ["M9", 78.160, 111.270], ["M9", 78.160, 114.270], ["M9", 78.160, 117.270], ["M9", 78.160, 120.270], ["M9", 72.160, 108.270], ["M9", 72.160, 111.270], ["M9", 72.160, 114.270], ["M9", 72.160, 117.270], ["M9", 72.160, 120.270], ["M9", 66.160, 108.270], ["M9", 66.160, 111.270], ["M9", 66.160, 114.270], ["M9", 66.160, 117.270], ["M9", 66.160, 120.270], ["M9", 78.160, 158.270], ["M9", 78.160, 161.270], ["M9", 78.160, 164.270], ["M9", 78.160, 167.270], ["M9", 78.160, 170.270], ["M9", 72.160, 158.270], ["M9", 72.160, 161.270], ["M9", 72.160, 164.270], ["M9", 72.160, 167.270], ["M9", 72.160, 170.270], ["M9", 66.160, 158.270], ["M9", 66.160, 161.270], ["M9", 66.160, 164.270], ["M9", 66.160, 167.270], ["M9", 66.160, 170.270], ["M9", 78.160, 208.270], ["M9", 78.160, 211.270], ["M9", 78.160, 214.270], ["M9", 78.160, 217.270], ["M9", 78.160, 220.270], ["M9", 72.160, 208.270], ["M9", 72.160, 211.270], ["M9", 72.160, 214.270], ["M9", 72.160, 217.270], ["M9", 72.160, 220.270], ["M9", 66.160, 208.270], ["M9", 66.160, 211.270], ["M9", 66.160, 214.270], ["M9", 66.160, 217.270], ["M9", 66.160, 220.270], ["M9", 78.160, 258.270], ["M9", 78.160, 261.270], ["M9", 78.160, 264.270], ["M9", 78.160, 267.270], ["M9", 78.160, 270.270], ["M9", 72.160, 258.270], ["M9", 72.160, 261.270], ["M9", 72.160, 264.270], ["M9", 72.160, 267.270], ["M9", 72.160, 270.270], ["M9", 66.160, 258.270], ["M9", 66.160, 261.270], ["M9", 66.160, 264.270], ["M9", 66.160, 267.270], ["M9", 66.160, 270.270], ["M9", 78.160, 308.270], ["M9", 78.160, 311.270], ["M9", 78.160, 314.270], ["M9", 78.160, 317.270], ["M9", 78.160, 320.270], ["M9", 72.160, 308.270], ["M9", 72.160, 311.270], ["M9", 72.160, 314.270], ["M9", 72.160, 317.270], ["M9", 72.160, 320.270], ["M9", 66.160, 308.270], ["M9", 66.160, 311.270], ["M9", 66.160, 314.270], ["M9", 66.160, 317.270], ["M9", 66.160, 320.270], ["M9", 78.160, 358.270], ["M9", 78.160, 361.270], ["M9", 78.160, 364.270], ["M9", 78.160, 367.270], ["M9", 78.160, 370.270], ["M9", 72.160, 358.270], ["M9", 72.160, 361.270], ["M9", 72.160, 364.270], ["M9", 72.160, 367.270], ["M9", 72.160, 370.270], ["M9", 66.160, 358.270], ["M9", 66.160, 361.270], ["M9", 66.160, 364.270], ["M9", 66.160, 367.270], ["M9", 66.160, 370.270], ["M9", 102.160, 33.270], ["M9", 102.160, 36.270], ["M9", 102.160, 39.270], ["M9", 102.160, 42.270], ["M9", 102.160, 45.270], ["M9", 96.160, 33.270], ["M9", 96.160, 36.270], ["M9", 96.160, 39.270], ["M9", 96.160, 42.270], ["M9", 96.160, 45.270], ["M9", 102.160, 83.270], ["M9", 102.160, 86.270], ["M9", 102.160, 89.270], ["M9", 102.160, 92.270], ["M9", 102.160, 95.270], ["M9", 96.160, 83.270], ["M9", 96.160, 86.270], ["M9", 96.160, 89.270], ["M9", 96.160, 92.270], ["M9", 96.160, 95.270], ["M9", 102.160, 133.270], ["M9", 102.160, 136.270], ["M9", 102.160, 139.270], ["M9", 102.160, 142.270], ["M9", 102.160, 145.270], ["M9", 96.160, 133.270], ["M9", 96.160, 136.270], ["M9", 96.160, 139.270], ["M9", 96.160, 142.270], ["M9", 96.160, 145.270], ["M9", 102.160, 183.270], ["M9", 102.160, 186.270], ["M9", 102.160, 189.270], ["M9", 102.160, 192.270], ["M9", 102.160, 195.270], ["M9", 96.160, 183.270], ["M9", 96.160, 186.270], ["M9", 96.160, 189.270], ["M9", 96.160, 192.270], ["M9", 96.160, 195.270], ["M9", 102.160, 233.270], ["M9", 102.160, 236.270], ["M9", 102.160, 239.270], ["M9", 102.160, 242.270], ["M9", 102.160, 245.270], ["M9", 96.160, 233.270], ["M9", 96.160, 236.270], ["M9", 96.160, 239.270], ["M9", 96.160, 242.270], ["M9", 96.160, 245.270], ["M9", 102.160, 283.270], ["M9", 102.160, 286.270], ["M9", 102.160, 289.270], ["M9", 102.160, 292.270], ["M9", 102.160, 295.270], ["M9", 96.160, 283.270], ["M9", 96.160, 286.270], ["M9", 96.160, 289.270], ["M9", 96.160, 292.270], ["M9", 96.160, 295.270], ["M9", 102.160, 333.270], ["M9", 102.160, 336.270], ["M9", 102.160, 339.270], ["M9", 102.160, 342.270], ["M9", 102.160, 345.270], ["M9", 96.160, 333.270], ["M9", 96.160, 336.270], ["M9", 96.160, 339.270], ["M9", 96.160, 342.270], ["M9", 96.160, 345.270], ["M9", 126.160, 8.270], ["M9", 126.160, 11.270], ["M9", 126.160, 14.270], ["M9", 126.160, 17.270], ["M9", 126.160, 20.270], ["M9", 120.160, 8.270], ["M9", 120.160, 11.270], ["M9", 120.160, 14.270], ["M9", 120.160, 17.270], ["M9", 120.160, 20.270], ["M9", 126.160, 58.270], ["M9", 126.160, 61.270], ["M9", 126.160, 64.270], ["M9", 126.160, 67.270], ["M9", 126.160, 70.270], ["M9", 120.160, 58.270], ["M9", 120.160, 61.270], ["M9", 120.160, 64.270], ["M9", 120.160, 67.270], ["M9", 120.160, 70.270], ["M9", 126.160, 108.270], ["M9", 126.160, 111.270], ["M9", 126.160, 114.270], ["M9", 126.160, 117.270], ["M9", 126.160, 120.270], ["M9", 120.160, 108.270], ["M9", 120.160, 111.270], ["M9", 120.160, 114.270], ["M9", 120.160, 117.270], ["M9", 120.160, 120.270], ["M9", 126.160, 158.270], ["M9", 126.160, 161.270], ["M9", 126.160, 164.270], ["M9", 126.160, 167.270], ["M9", 126.160, 170.270], ["M9", 120.160, 158.270], ["M9", 120.160, 161.270], ["M9", 120.160, 164.270], ["M9", 120.160, 167.270], ["M9", 120.160, 170.270], ["M9", 126.160, 208.270], ["M9", 126.160, 211.270], ["M9", 126.160, 214.270], ["M9", 126.160, 217.270], ["M9", 126.160, 220.270], ["M9", 120.160, 208.270], ["M9", 120.160, 211.270], ["M9", 120.160, 214.270], ["M9", 120.160, 217.270], ["M9", 120.160, 220.270], ["M9", 126.160, 258.270], ["M9", 126.160, 261.270], ["M9", 126.160, 264.270], ["M9", 126.160, 267.270], ["M9", 126.160, 270.270], ["M9", 120.160, 258.270], ["M9", 120.160, 261.270], ["M9", 120.160, 264.270], ["M9", 120.160, 267.270], ["M9", 120.160, 270.270], ["M9", 126.160, 308.270], ["M9", 126.160, 311.270], ["M9", 126.160, 314.270], ["M9", 126.160, 317.270], ["M9", 126.160, 320.270], ["M9", 120.160, 308.270], ["M9", 120.160, 311.270], ["M9", 120.160, 314.270], ["M9", 120.160, 317.270], ["M9", 120.160, 320.270], ["M9", 126.160, 358.270], ["M9", 126.160, 361.270], ["M9", 126.160, 364.270], ["M9", 126.160, 367.270], ["M9", 126.160, 370.270], ["M9", 120.160, 358.270], ["M9", 120.160, 361.270], ["M9", 120.160, 364.270], ["M9", 120.160, 367.270], ["M9", 120.160, 370.270]]
-sources.VSS = [["M9", 27.160, 33.270], ["M9", 27.160, 36.270], ["M9", 27.160, 39.270], ["M9", 27.160, 42.270], ["M9", 27.160, 45.270], ["M9", 21.160, 33.270], ["M9", 21.160, 36.270], ["M9", 21.160, 39.270], ["M9", 21.160, 42.270], ["M9", 21.160, 45.270], ["M9", 27.160, 83.270], ["M9", 27.160, 86.270], ["M9", 27.160, 89.270], ["M9", 27.160, 92.270], ["M9", 27.160, 95.270], ["M9", 21.160, 83.270], ["M9", 21.160, 86.270], ["M9", 21.160, 89.270], ["M9", 21.160, 92.270], ["M9", 21.160, 95.270], ["M9", 27.160, 133.270], ["M9", 27.160, 136.270], ["M9", 27.160, 139.270], ["M9", 27.160, 142.270], ["M9", 27.160, 145.270], ["M9", 21.160, 133.270], ["M9", 21.160, 136.270], ["M9", 21.160, 139.270], ["M9", 21.160, 142.270], ["M9", 21.160, 145.270], ["M9", 27.160, 183.270], ["M9", 27.160, 186.270], ["M9", 27.160, 189.270], ["M9", 27.160, 192.270], ["M9", 27.160, 195.270], ["M9", 21.160, 183.270], ["M9", 21.160, 186.270], ["M9", 21.160, 189.270], ["M9", 21.160, 192.270], ["M9", 21.160, 195.270], ["M9", 27.160, 233.270], ["M9", 27.160, 236.270], ["M9", 27.160, 239.270], ["M9", 27.160, 242.270], ["M9", 27.160, 245.270], ["M9", 21.160, 233.270], ["M9", 21.160, 236.270], ["M9", 21.160, 239.270], ["M9", 21.160, 242.270], ["M9", 21.160, 245.270], ["M9", 27.160, 283.270], ["M9", 27.160, 286.270], ["M9", 27.160, 289.270], ["M9", 27.160, 292.270], ["M9", 27.160, 295.270], ["M9", 21.160, 283.270], ["M9", 21.160, 286.270], ["M9", 21.160, 289.270], ["M9", 21.160, 292.270], ["M9", 21.160, 295.270], ["M9", 27.160, 333.270], ["M9", 27.160, 336.270], ["M9", 27.160, 339.270], ["M9", 27.160, 342.270], ["M9", 27.160, 345.270], ["M9", 21.160, 333.270], ["M9", 21.160, 336.270], ["M9", 21.160, 339.270], ["M9", 21.160, 342.270], ["M9", 21.160, 345.270], ["M9", 51.160, 8.270], ["M9", 51.160, 11.270], ["M9", 51.160, 14.270], ["M9", 51.160, 17.270], ["M9", 51.160, 20.270], ["M9", 45.160, 8.270], ["M9", 45.160, 11.270], ["M9", 45.160, 14.270], ["M9", 45.160, 17.270], ["M9", 45.160, 20.270], ["M9", 51.160, 58.270], ["M9", 51.160, 61.270], ["M9", 51.160, 64.270], ["M9", 51.160, 67.270], ["M9", 51.160, 70.270], ["M9", 45.160, 58.270], ["M9", 45.160, 61.270], ["M9", 45.160, 64.270], ["M9", 45.160, 67.270], ["M9", 45.160, 70.270], ["M9", 51.160, 108.270], ["M9", 51.160, 111.270], ["M9", 51.160, 114.270], ["M9", 51.160, 117.270], ["M9", 51.160, 120.270], ["M9", 45.160, 108.270], ["M9", 45.160, 111.270], ["M9", 45.160, 114.270], ["M9", 45.160, 117.270], ["M9", 45.160, 120.270], ["M9", 51.160, 158.270], ["M9", 51.160, 161.270], ["M9", 51.160, 164.270], ["M9", 51.160, 167.270], ["M9", 51.160, 170.270], ["M9", 45.160, 158.270], ["M9", 45.160, 161.270], ["M9", 45.160, 164.270], ["M9", 45.160, 167.270], ["M9", 45.160, 170.270], ["M9", 51.160, 208.270], ["M9", 51.160, 211.270], ["M9", 51.160, 214.270], ["M9", 51.160, 217.270], ["M9", 51.160, 220.270], ["M9", 45.160, 208.270], ["M9", 45.160, 211.270], ["M9", 45.160, 214.270], ["M9", 45.160, 217.270], ["M9", 45.160, 220.270], ["M9", 51.160, 258.270], ["M9", 51.160, 261.270], ["M9", 51.160, 264.270], ["M9", 51.160, 267.270], ["M9", 51.160, 270.270], ["M9", 45.160, 258.270], ["M9", 45.160, 261.270], ["M9", 45.160, 264.270], ["M9", 45.160, 267.270], ["M9", 45.160, 270.270], ["M9", 51.160, 308.270], ["M9", 51.160, 311.270], ["M9", 51.160, 314.270], ["M9", 51.160, 317.270], ["M9", 51.160, 320.270], ["M9", 45.160, 308.270], ["M9", 45.160, 311.270], ["M9", 45.160, 314.270], ["M9", 45.160, 317.270], ["M9", 45.160, 320.270], ["M9", 51.160, 358.270], ["M9", 51.160, 361.270], ["M9", 51.160, 364.270], ["M9", 51.160, 367.270], ["M9", 51.160, 370.270], ["M9", 45.160, 358.270], ["M9", 45.160, 361.270], ["M9", 45.160, 364.270], ["M9", 45.160, 367.270], ["M9", 45.160, 370.270], ["M9", 81.160, 33.270], ["M9", 81.160, 36.270], ["M9", 81.160, 39.270], ["M9", 81.160, 42.270], ["M9", 81.160, 45.270], ["M9", 75.160, 33.270], ["M9", 75.160, 36.270], ["M9", 75.160, 39.270], ["M9", 75.160, 42.270], ["M9", 75.160, 45.270], ["M9", 69.160, 33.270], ["M9", 69.160, 36.270], ["M9", 69.160, 39.270], ["M9", 69.160, 42.270], ["M9", 69.160, 45.270], ["M9", 81.160, 83.270], ["M9", 81.160, 86.270], ["M9", 81.160, 89.270], ["M9", 81.160, 92.270], ["M9", 81.160, 95.270], ["M9", 75.160, 83.270], ["M9", 75.160, 86.270], ["M9", 75.160, 89.270], ["M9", 75.160, 92.270], ["M9", 75.160, 95.270], ["M9", 69.160, 83.270], ["M9", 69.160, 86.270], ["M9", 69.160, 89.270], ["M9", 69.160, 92.270], ["M9", 69.160, 95.270], ["M9", 81.160, 133.270], ["M9", 81.160, 136.270], ["M9", 81.160, 139.270], ["M9", 81.160, 142.270], ["M9", 81.160, 145.270], ["M9", 75.160, 133.270], ["M9", 75.160, 136.270], ["M9", 75.160, 139.270], ["M9", 75.160, 142.270], ["M9", 75.160, 145.270], ["M9", 69.160, 133.270], ["M9", 69.160, 136.270], ["M9", 69.160, 139.270], ["M9", 69.160, 142.270], ["M9", 69.160, 145.270], ["M9", 81.160, 183.270], ["M9", 81.160, 186.270], ["M9", 81.160, 189.270], ["M9", 81.160, 192.270], ["M9", 81.160, 195.270], ["M9", 75.160, 183.270], ["M9", 75.160, 186.270], ["M9", 75.160, 189.270], ["M9", 75.160, 192.270], ["M9", 75.160, 195.270], ["M9", 69.160, 183.270], ["M9", 69.160, 186.270], ["M9", 69.160, 189.270], ["M9", 69.160, 192.270], ["M9", 69.160, 195.270], ["M9", 81.160, 233.270], ["M9", 81.160, 236.270], ["M9", 81.160, 239.270], ["M9", 81.160, 242.270], ["M9", 81.160, 245.270], ["M9", 75.160, 233.270], ["M9", 75.160, 236.270], ["M9", 75.160, 239.270], ["M9", 75.160, 242.270], ["M9", 75.160, 245.270], ["M9", 69.160, 233.270], ["M9", 69.160, 236.270], ["M9", 69.160, 239.270], ["M9", 69.160, 242.270], ["M9", 69.160, 245.270], ["M9", 81.160, 283.270], ["M9", 81.160, 286.270], ["M9", 81.160, 289.270], ["M9", 81.160, 292.270], ["M9", 81.160, 295.270], ["M9", 75.160, 283.270], ["M9", 75.160, 286.270], ["M9", 75.160, 289.270], ["M9", 75.160, 292.270], ["M9", 75.160, 295.270], ["M9", 69.160, 283.270], ["M9", 69.160, 286.270], ["M9", 69.160, 289.270], ["M9", 69.160, 292.270], ["M9", 69.160, 295.270], ["M9", 81.160, 333.270], ["M9", 81.160, 336.270], ["M9", 81.160, 339.270], ["M9", 81.160, 342.270], ["M9", 81.160, 345.270], ["M9", 75.160, 333.270], ["M9", 75.160, 336.270], ["M9", 75.160, 339.270], ["M9", 75.160, 342.270], ["M9", 75.160, 345.270], ["M9", 69.160, 333.270], ["M9", 69.160, 336.270], ["M9", 69.160, 339.270], ["M9", 69.160, 342.270], ["M9", 69.160, 345.270], ["M9", 105.160, 8.270], ["M9", 105.160, 11.270], ["M9", 105.160, 14.270], ["M9", 105.160, 17.270], ["M9", 105.160, 20.270], ["M9", 99.160, 8.270], ["M9", 99.160, 11.270], ["M9", 99.160, 14.270], ["M9", 99.160, 17.270], ["M9", 99.160, 20.270], ["M9", 93.160, 8.270], ["M9", 93.160, 11.270], ["M9", 93.160, 14.270], ["M9", 93.160, 17.270], ["M9", 93.160, 20.270], ["M9", 105.160, 58.270], ["M9", 105.160, 61.270], ["M9", 105.160, 64.270], ["M9", 105.160, 67.270], ["M9", 105.160, 70.270], ["M9", 99.160, 58.270], ["M9", 99.160, 61.270], ["M9", 99.160, 64.270], ["M9", 99.160, 67.270], ["M9", 99.160, 70.270], ["M9", 93.160, 58.270], ["M9", 93.160, 61.270], ["M9", 93.160, 64.270], ["M9", 93.160, 67.270], ["M9", 93.160, 70.270], ["M9", 105.160, 108.270], ["M9", 105.160, 111.270], ["M9", 105.160, 114.270], ["M9", 105.160, 117.270], ["M9", 105.160, 120.270], ["M9", 99.160, 108.270], ["M9", 99.160, 111.270], ["M9", 99.160, 114.270], ["M9", 99.160, 117.270], ["M9", 99.160, 120.270], ["M9", 93.160, 108.270], ["M9", 93.160, 111.270], ["M9", 93.160, 114.270], ["M9", 93.160, 117.270], ["M9", 93.160, 120.270], ["M9", 105.160, 158.270], ["M9", 105.160, 161.270], ["M9", 105.160, 164.270], ["M9", 105.160, 167.270], ["M9", 105.160, 170.270], ["M9", 99.160, 158.270], ["M9", 99.160, 161.270], ["M9", 99.160, 164.270], ["M9", 99.160, 167.270], ["M9", 99.160, 170.270], ["M9", 93.160, 158.270], ["M9", 93.160, 161.270], ["M9", 93.160, 164.270], ["M9", 93.160, 167.270], ["M9", 93.160, 170.270], ["M9", 105.160, 208.270], ["M9", 105.160, 211.270], ["M9", 105.160, 214.270], ["M9", 105.160, 217.270], ["M9", 105.160, 220.270], ["M9", 99.160, 208.270], ["M9", 99.160, 211.270], ["M9", 99.160, 214.270], ["M9", 99.160, 217.270], ["M9", 99.160, 220.270], ["M9", 93.160, 208.270], ["M9", 93.160, 211.270], ["M9", 93.160, 214.270], ["M9", 93.160, 217.270], ["M9", 93.160, 220.270], ["M9", 105.160, 258.270], ["M9", 105.160, 261.270], ["M9", 105.160, 264.270], ["M9", 105.160, 267.270], ["M9", 105.160, 270.270], ["M9", 99.160, 258.270], ["M9", 99.160, 261.270], ["M9", 99.160, 264.270], ["M9", 99.160, 267.270], ["M9", 99.160, 270.270], ["M9", 93.160, 258.270], ["M9", 93.160, 261.270], ["M9", 93.160, 264.270], ["M9", 93.160, 267.270], ["M9", 93.160, 270.270], ["M9", 105.160, 308.270], ["M9", 105.160, 311.270], ["M9", 105.160, 314.270], ["M9", 105.160, 317.270], ["M9", 105.160, 320.270], ["M9", 99.160, 308.270], ["M9", 99.160, 311.270], ["M9", 99.160, 314.270], ["M9", 99.160, 317.270], ["M9", 99.160, 320.270], ["M9", 93.160, 308.270], ["M9", 93.160, 311.270], ["M9", 93.160, 314.270], ["M9", 93.160, 317.270], ["M9", 93.160, 320.270], ["M9", 105.160, 358.270], ["M9", 105.160, 361.270], ["M9", 105.160, 364.270], ["M9", 105.160, 367.270], ["M9", 105.160, 370.270], ["M9", 99.160, 358.270], ["M9", 99.160, 361.270], ["M9", 99.160, 364.270], ["M9", 99.160, 367.270], ["M9", 99.160, 370.270], ["M9", 93.160, 358.270], ["M9", 93.160, 361.270], ["M9", 93.160, 364.270], ["M9", 93.160, 367.270], ["M9", 93.160, 370.270], ["M9", 129.160, 33.270], ["M9", 129.160, 36.270], ["M9", 129.160, 39.270], ["M9", 129.160, 42.270], ["M9", 129.160, 45.270], ["M9", 123.160, 33.270], ["M9", 123.160, 36.270], ["M9", 123.160, 39.270], ["M9", 123.160, 42.270], ["M9", 123.160, 45.270], ["M9", 117.160, 33.270], ["M9", 117.160, 36.270], ["M9", 117.160, 39.270], ["M9", 117.160, 42.270], ["M9", 117.160, 45.270], ["M9", 129.160, 83.270], ["M9", 129.160, 86.270], ["M9", 129.160, 89.270], ["M9", 129.160, 92.270], ["M9", 129.160, 95.270], ["M9", 123.160, 83.270], ["M9", 123.160, 86.270], ["M9", 123.160, 89.270], ["M9", 123.160, 92.270], ["M9", 123.160, 95.270], ["M9", 117.160, 83.270], ["M9", 117.160, 86.270], ["M9", 117.160, 89.270], ["M9", 117.160, 92.270], ["M9", 117.160, 95.270], ["M9", 129.160, 133.270], ["M9", 129.160, 136.270], ["M9", 129.160, 139.270], ["M9", 129.160, 142.270], ["M9", 129.160, 145.270], ["M9", 123.160, 133.270], ["M9", 123.160, 136.270], ["M9", 123.160, 139.270], ["M9", 123.160, 142.270], ["M9", 123.160, 145.270], ["M9", 117.160, 133.270], ["M9", 117.160, 136.270], ["M9", 117.160, 139.270], ["M9", 117.160, 142.270], ["M9", 117.160, 145.270], ["M9", 129.160, 183.270], ["M9", 129.160, 186.270], ["M9", 129.160, 189.270], ["M9", 129.160, 192.270], ["M9", 129.160, 195.270], ["M9", 123.160, 183.270], ["M9", 123.160, 186.270], ["M9", 123.160, 189.270], ["M9", 123.160, 192.270], ["M9", 123.160, 195.270], ["M9", 117.160, 183.270], ["M9", 117.160, 186.270], ["M9", 117.160, 189.270], ["M9", 117.160, 192.270], ["M9", 117.160, 195.270], ["M9", 129.160, 233.270], ["M9", 129.160, 236.270], ["M9", 129.160, 239.270], ["M9", 129.160, 242.270], ["M9", 129.160, 245.270], ["M9", 123.160, 233.270], ["M9", 123.160, 236.270], ["M9", 123.160, 239.270], ["M9", 123.160, 242.270], ["M9", 123.160, 245.270], ["M9", 117.160, 233.270], ["M9", 117.160, 236.270], ["M9", 117.160, 239.270], ["M9", 117.160, 242.270], ["M9", 117.160, 245.270], ["M9", 129.160, 283.270], ["M9", 129.160, 286.270], ["M9", 129.160, 289.270], ["M9", 129.160, 292.270], ["M9", 129.160, 295.270], ["M9", 123.160, 283.270], ["M9", 123.160, 286.270], ["M9", 123.160, 289.270], ["M9", 123.160, 292.270], ["M9", 123.160, 295.270], ["M9", 117.160, 283.270], ["M9", 117.160, 286.270], ["M9", 117.160, 289.270], ["M9", 117.160, 292.270], ["M9", 117.160, 295.270], ["M9", 129.160, 333.270], ["M9", 129.160, 336.270], ["M9", 129.160, 339.270], ["M9", 129.160, 342.270], ["M9", 129.160, 345.270], ["M9", 123.160, 333.270], ["M9", 123.160, 336.270], ["M9", 123.160, 339.270], ["M9", 123.160, 342.270], ["M9", 123.160, 345.270], ["M9", 117.160, 333.270], ["M9", 117.160, 336.270], ["M9", 117.160, 339.270], ["M9", 117.160, 342.270], ["M9", 117.160, 345.270]]
+sources.VDD = [["M9", 24.160, 18.880], ["M9", 24.160, 21.880], ["M9", 24.160, 24.880], ["M9", 24.160, 27.880], ["M9", 24.160, 30.880], ["M9", 18.160, 18.880], ["M9", 18.160, 21.880], ["M9", 18.160, 24.880], ["M9", 18.160, 27.880], ["M9", 18.160, 30.880], ["M9", 12.160, 18.880], ["M9", 12.160, 21.880], ["M9", 12.160, 24.880], ["M9", 12.160, 27.880], ["M9", 12.160, 30.880], ["M9", 24.160, 68.880], ["M9", 24.160, 71.880], ["M9", 24.160, 74.880], ["M9", 24.160, 77.880], ["M9", 24.160, 80.880], ["M9", 18.160, 68.880], ["M9", 18.160, 71.880], ["M9", 18.160, 74.880], ["M9", 18.160, 77.880], ["M9", 18.160, 80.880], ["M9", 12.160, 68.880], ["M9", 12.160, 71.880], ["M9", 12.160, 74.880], ["M9", 12.160, 77.880], ["M9", 12.160, 80.880], ["M9", 24.160, 118.880], ["M9", 24.160, 121.880], ["M9", 24.160, 124.880], ["M9", 24.160, 127.880], ["M9", 24.160, 130.880], ["M9", 18.160, 118.880], ["M9", 18.160, 121.880], ["M9", 18.160, 124.880], ["M9", 18.160, 127.880], ["M9", 18.160, 130.880], ["M9", 12.160, 118.880], ["M9", 12.160, 121.880], ["M9", 12.160, 124.880], ["M9", 12.160, 127.880], ["M9", 12.160, 130.880], ["M9", 24.160, 168.880], ["M9", 24.160, 171.880], ["M9", 24.160, 174.880], ["M9", 24.160, 177.880], ["M9", 24.160, 180.880], ["M9", 18.160, 168.880], ["M9", 18.160, 171.880], ["M9", 18.160, 174.880], ["M9", 18.160, 177.880], ["M9", 18.160, 180.880], ["M9", 12.160, 168.880], ["M9", 12.160, 171.880], ["M9", 12.160, 174.880], ["M9", 12.160, 177.880], ["M9", 12.160, 180.880], ["M9", 24.160, 218.880], ["M9", 24.160, 221.880], ["M9", 24.160, 224.880], ["M9", 24.160, 227.880], ["M9", 24.160, 230.880], ["M9", 18.160, 218.880], ["M9", 18.160, 221.880], ["M9", 18.160, 224.880], ["M9", 18.160, 227.880], ["M9", 18.160, 230.880], ["M9", 12.160, 218.880], ["M9", 12.160, 221.880], ["M9", 12.160, 224.880], ["M9", 12.160, 227.880], ["M9", 12.160, 230.880], ["M9", 24.160, 268.880], ["M9", 24.160, 271.880], ["M9", 24.160, 274.880], ["M9", 24.160, 277.880], ["M9", 24.160, 280.880], ["M9", 18.160, 268.880], ["M9", 18.160, 271.880], ["M9", 18.160, 274.880], ["M9", 18.160, 277.880], ["M9", 18.160, 280.880], ["M9", 12.160, 268.880], ["M9", 12.160, 271.880], ["M9", 12.160, 274.880], ["M9", 12.160, 277.880], ["M9", 12.160, 280.880], ["M9", 24.160, 318.880], ["M9", 24.160, 321.880], ["M9", 24.160, 324.880], ["M9", 24.160, 327.880], ["M9", 24.160, 330.880], ["M9", 18.160, 318.880], ["M9", 18.160, 321.880], ["M9", 18.160, 324.880], ["M9", 18.160, 327.880], ["M9", 18.160, 330.880], ["M9", 12.160, 318.880], ["M9", 12.160, 321.880], ["M9", 12.160, 324.880], ["M9", 12.160, 327.880], ["M9", 12.160, 330.880], ["M9", 48.160, 43.880], ["M9", 48.160, 46.880], ["M9", 48.160, 49.880], ["M9", 48.160, 52.880], ["M9", 48.160, 55.880], ["M9", 42.160, 43.880], ["M9", 42.160, 46.880], ["M9", 42.160, 49.880], ["M9", 42.160, 52.880], ["M9", 42.160, 55.880], ["M9", 36.160, 43.880], ["M9", 36.160, 46.880], ["M9", 36.160, 49.880], ["M9", 36.160, 52.880], ["M9", 36.160, 55.880], ["M9", 48.160, 93.880], ["M9", 48.160, 96.880], ["M9", 48.160, 99.880], ["M9", 48.160, 102.880], ["M9", 48.160, 105.880], ["M9", 42.160, 93.880], ["M9", 42.160, 96.880], ["M9", 42.160, 99.880], ["M9", 42.160, 102.880], ["M9", 42.160, 105.880], ["M9", 36.160, 93.880], ["M9", 36.160, 96.880], ["M9", 36.160, 99.880], ["M9", 36.160, 102.880], ["M9", 36.160, 105.880], ["M9", 48.160, 143.880], ["M9", 48.160, 146.880], ["M9", 48.160, 149.880], ["M9", 48.160, 152.880], ["M9", 48.160, 155.880], ["M9", 42.160, 143.880], ["M9", 42.160, 146.880], ["M9", 42.160, 149.880], ["M9", 42.160, 152.880], ["M9", 42.160, 155.880], ["M9", 36.160, 143.880], ["M9", 36.160, 146.880], ["M9", 36.160, 149.880], ["M9", 36.160, 152.880], ["M9", 36.160, 155.880], ["M9", 48.160, 193.880], ["M9", 48.160, 196.880], ["M9", 48.160, 199.880], ["M9", 48.160, 202.880], ["M9", 48.160, 205.880], ["M9", 42.160, 193.880], ["M9", 42.160, 196.880], ["M9", 42.160, 199.880], ["M9", 42.160, 202.880], ["M9", 42.160, 205.880], ["M9", 36.160, 193.880], ["M9", 36.160, 196.880], ["M9", 36.160, 199.880], ["M9", 36.160, 202.880], ["M9", 36.160, 205.880], ["M9", 48.160, 243.880], ["M9", 48.160, 246.880], ["M9", 48.160, 249.880], ["M9", 48.160, 252.880], ["M9", 48.160, 255.880], ["M9", 42.160, 243.880], ["M9", 42.160, 246.880], ["M9", 42.160, 249.880], ["M9", 42.160, 252.880], ["M9", 42.160, 255.880], ["M9", 36.160, 243.880], ["M9", 36.160, 246.880], ["M9", 36.160, 249.880], ["M9", 36.160, 252.880], ["M9", 36.160, 255.880], ["M9", 48.160, 293.880], ["M9", 48.160, 296.880], ["M9", 48.160, 299.880], ["M9", 48.160, 302.880], ["M9", 48.160, 305.880], ["M9", 42.160, 293.880], ["M9", 42.160, 296.880], ["M9", 42.160, 299.880], ["M9", 42.160, 302.880], ["M9", 42.160, 305.880], ["M9", 36.160, 293.880], ["M9", 36.160, 296.880], ["M9", 36.160, 299.880], ["M9", 36.160, 302.880], ["M9", 36.160, 305.880], ["M9", 48.160, 343.880], ["M9", 48.160, 346.880], ["M9", 48.160, 349.880], ["M9", 48.160, 352.880], ["M9", 48.160, 355.880], ["M9", 42.160, 343.880], ["M9", 42.160, 346.880], ["M9", 42.160, 349.880], ["M9", 42.160, 352.880], ["M9", 42.160, 355.880], ["M9", 36.160, 343.880], ["M9", 36.160, 346.880], ["M9", 36.160, 349.880], ["M9", 36.160, 352.880], ["M9", 36.160, 355.880], ["M9", 72.160, 18.880], ["M9", 72.160, 21.880], ["M9", 72.160, 24.880], ["M9", 72.160, 27.880], ["M9", 72.160, 30.880], ["M9", 66.160, 18.880], ["M9", 66.160, 21.880], ["M9", 66.160, 24.880], ["M9", 66.160, 27.880], ["M9", 66.160, 30.880], ["M9", 60.160, 18.880], ["M9", 60.160, 21.880], ["M9", 60.160, 24.880], ["M9", 60.160, 27.880], ["M9", 60.160, 30.880], ["M9", 72.160, 68.880], ["M9", 72.160, 71.880], ["M9", 72.160, 74.880], ["M9", 72.160, 77.880], ["M9", 72.160, 80.880], ["M9", 66.160, 68.880], ["M9", 66.160, 71.880], ["M9", 66.160, 74.880], ["M9", 66.160, 77.880], ["M9", 66.160, 80.880], ["M9", 60.160, 68.880], ["M9", 60.160, 71.880], ["M9", 60.160, 74.880], ["M9", 60.160, 77.880], ["M9", 60.160, 80.880], ["M9", 72.160, 118.880], ["M9", 72.160, 121.880], ["M9", 72.160, 124.880], ["M9", 72.160, 127.880], ["M9", 72.160, 130.880], ["M9", 66.160, 118.880], ["M9", 66.160, 121.880], ["M9", 66.160, 124.880], ["M9", 66.160, 127.880], ["M9", 66.160, 130.880], ["M9", 60.160, 118.880], ["M9", 60.160, 121.880], ["M9", 60.160, 124.880], ["M9", 60.160, 127.880], ["M9", 60.160, 130.880], ["M9", 72.160, 168.880], ["M9", 72.160, 171.880], ["M9", 72.160, 174.880], ["M9", 72.160, 177.880], ["M9", 72.160, 180.880], ["M9", 66.160, 168.880], ["M9", 66.160, 171.880], ["M9", 66.160, 174.880], ["M9", 66.160, 177.880], ["M9", 66.160, 180.880], ["M9", 60.160, 168.880], ["M9", 60.160, 171.880], ["M9", 60.160, 174.880], ["M9", 60.160, 177.880], ["M9", 60.160, 180.880], ["M9", 72.160, 218.880], ["M9", 72.160, 221.880], ["M9", 72.160, 224.880], ["M9", 72.160, 227.880], ["M9", 72.160, 230.880], ["M9", 66.160, 218.880], ["M9", 66.160, 221.880], ["M9", 66.160, 224.880], ["M9", 66.160, 227.880], ["M9", 66.160, 230.880], ["M9", 60.160, 218.880], ["M9", 60.160, 221.880], ["M9", 60.160, 224.880], ["M9", 60.160, 227.880], ["M9", 60.160, 230.880], ["M9", 72.160, 268.880], ["M9", 72.160, 271.880], ["M9", 72.160, 274.880], ["M9", 72.160, 277.880], ["M9", 72.160, 280.880], ["M9", 66.160, 268.880], ["M9", 66.160, 271.880], ["M9", 66.160, 274.880], ["M9", 66.160, 277.880], ["M9", 66.160, 280.880], ["M9", 60.160, 268.880], ["M9", 60.160, 271.880], ["M9", 60.160, 274.880], ["M9", 60.160, 277.880], ["M9", 60.160, 280.880], ["M9", 72.160, 318.880], ["M9", 72.160, 321.880], ["M9", 72.160, 324.880], ["M9", 72.160, 327.880], ["M9", 72.160, 330.880], ["M9", 66.160, 318.880], ["M9", 66.160, 321.880], ["M9", 66.160, 324.880], ["M9", 66.160, 327.880], ["M9", 66.160, 330.880], ["M9", 60.160, 318.880], ["M9", 60.160, 321.880], ["M9", 60.160, 324.880], ["M9", 60.160, 327.880], ["M9", 60.160, 330.880], ["M9", 96.160, 43.880], ["M9", 96.160, 46.880], ["M9", 96.160, 49.880], ["M9", 96.160, 52.880], ["M9", 96.160, 55.880], ["M9", 90.160, 43.880], ["M9", 90.160, 46.880], ["M9", 90.160, 49.880], ["M9", 90.160, 52.880], ["M9", 90.160, 55.880], ["M9", 96.160, 93.880], ["M9", 96.160, 96.880], ["M9", 96.160, 99.880], ["M9", 96.160, 102.880], ["M9", 96.160, 105.880], ["M9", 90.160, 93.880], ["M9", 90.160, 96.880], ["M9", 90.160, 99.880], ["M9", 90.160, 102.880], ["M9", 90.160, 105.880], ["M9", 96.160, 143.880], ["M9", 96.160, 146.880], ["M9", 96.160, 149.880], ["M9", 96.160, 152.880], ["M9", 96.160, 155.880], ["M9", 90.160, 143.880], ["M9", 90.160, 146.880], ["M9", 90.160, 149.880], ["M9", 90.160, 152.880], ["M9", 90.160, 155.880], ["M9", 96.160, 193.880], ["M9", 96.160, 196.880], ["M9", 96.160, 199.880], ["M9", 96.160, 202.880], ["M9", 96.160, 205.880], ["M9", 90.160, 193.880], ["M9", 90.160, 196.880], ["M9", 90.160, 199.880], ["M9", 90.160, 202.880], ["M9", 90.160, 205.880], ["M9", 96.160, 243.880], ["M9", 96.160, 246.880], ["M9", 96.160, 249.880], ["M9", 96.160, 252.880], ["M9", 96.160, 255.880], ["M9", 90.160, 243.880], ["M9", 90.160, 246.880], ["M9", 90.160, 249.880], ["M9", 90.160, 252.880], ["M9", 90.160, 255.880], ["M9", 96.160, 293.880], ["M9", 96.160, 296.880], ["M9", 96.160, 299.880], ["M9", 96.160, 302.880], ["M9", 96.160, 305.880], ["M9", 90.160, 293.880], ["M9", 90.160, 296.880], ["M9", 90.160, 299.880], ["M9", 90.160, 302.880], ["M9", 90.160, 305.880], ["M9", 96.160, 343.880], ["M9", 96.160, 346.880], ["M9", 96.160, 349.880], ["M9", 96.160, 352.880], ["M9", 96.160, 355.880], ["M9", 90.160, 343.880], ["M9", 90.160, 346.880], ["M9", 90.160, 349.880], ["M9", 90.160, 352.880], ["M9", 90.160, 355.880], ["M9", 120.160, 18.880], ["M9", 120.160, 21.880], ["M9", 120.160, 24.880], ["M9", 120.160, 27.880], ["M9", 120.160, 30.880], ["M9", 114.160, 18.880], ["M9", 114.160, 21.880], ["M9", 114.160, 24.880], ["M9", 114.160, 27.880], ["M9", 114.160, 30.880], ["M9", 120.160, 68.880], ["M9", 120.160, 71.880], ["M9", 120.160, 74.880], ["M9", 120.160, 77.880], ["M9", 120.160, 80.880], ["M9", 114.160, 68.880], ["M9", 114.160, 71.880], ["M9", 114.160, 74.880], ["M9", 114.160, 77.880], ["M9", 114.160, 80.880], ["M9", 120.160, 118.880], ["M9", 120.160, 121.880], ["M9", 120.160, 124.880], ["M9", 120.160, 127.880], ["M9", 120.160, 130.880], ["M9", 114.160, 118.880], ["M9", 114.160, 121.880], ["M9", 114.160, 124.880], ["M9", 114.160, 127.880], ["M9", 114.160, 130.880], ["M9", 120.160, 168.880], ["M9", 120.160, 171.880], ["M9", 120.160, 174.880], ["M9", 120.160, 177.880], ["M9", 120.160, 180.880], ["M9", 114.160, 168.880], ["M9", 114.160, 171.880], ["M9", 114.160, 174.880], ["M9", 114.160, 177.880], ["M9", 114.160, 180.880], ["M9", 120.160, 218.880], ["M9", 120.160, 221.880], ["M9", 120.160, 224.880], ["M9", 120.160, 227.880], ["M9", 120.160, 230.880], ["M9", 114.160, 218.880], ["M9", 114.160, 221.880], ["M9", 114.160, 224.880], ["M9", 114.160, 227.880], ["M9", 114.160, 230.880], ["M9", 120.160, 268.880], ["M9", 120.160, 271.880], ["M9", 120.160, 274.880], ["M9", 120.160, 277.880], ["M9", 120.160, 280.880], ["M9", 114.160, 268.880], ["M9", 114.160, 271.880], ["M9", 114.160, 274.880], ["M9", 114.160, 277.880], ["M9", 114.160, 280.880], ["M9", 120.160, 318.880], ["M9", 120.160, 321.880], ["M9", 120.160, 324.880], ["M9", 120.160, 327.880], ["M9", 120.160, 330.880], ["M9", 114.160, 318.880], ["M9", 114.160, 321.880], ["M9", 114.160, 324.880], ["M9", 114.160, 327.880], ["M9", 114.160, 330.880]]
+sources.VSS = [["M9", 21.160, 43.880], ["M9", 21.160, 46.880], ["M9", 21.160, 49.880], ["M9", 21.160, 52.880], ["M9", 21.160, 55.880], ["M9", 15.160, 43.880], ["M9", 15.160, 46.880], ["M9", 15.160, 49.880], ["M9", 15.160, 52.880], ["M9", 15.160, 55.880], ["M9", 21.160, 93.880], ["M9", 21.160, 96.880], ["M9", 21.160, 99.880], ["M9", 21.160, 102.880], ["M9", 21.160, 105.880], ["M9", 15.160, 93.880], ["M9", 15.160, 96.880], ["M9", 15.160, 99.880], ["M9", 15.160, 102.880], ["M9", 15.160, 105.880], ["M9", 21.160, 143.880], ["M9", 21.160, 146.880], ["M9", 21.160, 149.880], ["M9", 21.160, 152.880], ["M9", 21.160, 155.880], ["M9", 15.160, 143.880], ["M9", 15.160, 146.880], ["M9", 15.160, 149.880], ["M9", 15.160, 152.880], ["M9", 15.160, 155.880], ["M9", 21.160, 193.880], ["M9", 21.160, 196.880], ["M9", 21.160, 199.880], ["M9", 21.160, 202.880], ["M9", 21.160, 205.880], ["M9", 15.160, 193.880], ["M9", 15.160, 196.880], ["M9", 15.160, 199.880], ["M9", 15.160, 202.880], ["M9", 15.160, 205.880], ["M9", 21.160, 243.880], ["M9", 21.160, 246.880], ["M9", 21.160, 249.880], ["M9", 21.160, 252.880], ["M9", 21.160, 255.880], ["M9", 15.160, 243.880], ["M9", 15.160, 246.880], ["M9", 15.160, 249.880], ["M9", 15.160, 252.880], ["M9", 15.160, 255.880], ["M9", 21.160, 293.880], ["M9", 21.160, 296.880], ["M9", 21.160, 299.880], ["M9", 21.160, 302.880], ["M9", 21.160, 305.880], ["M9", 15.160, 293.880], ["M9", 15.160, 296.880], ["M9", 15.160, 299.880], ["M9", 15.160, 302.880], ["M9", 15.160, 305.880], ["M9", 21.160, 343.880], ["M9", 21.160, 346.880], ["M9", 21.160, 349.880], ["M9", 21.160, 352.880], ["M9", 21.160, 355.880], ["M9", 15.160, 343.880], ["M9", 15.160, 346.880], ["M9", 15.160, 349.880], ["M9", 15.160, 352.880], ["M9", 15.160, 355.880], ["M9", 45.160, 18.880], ["M9", 45.160, 21.880], ["M9", 45.160, 24.880], ["M9", 45.160, 27.880], ["M9", 45.160, 30.880], ["M9", 39.160, 18.880], ["M9", 39.160, 21.880], ["M9", 39.160, 24.880], ["M9", 39.160, 27.880], ["M9", 39.160, 30.880], ["M9", 45.160, 68.880], ["M9", 45.160, 71.880], ["M9", 45.160, 74.880], ["M9", 45.160, 77.880], ["M9", 45.160, 80.880], ["M9", 39.160, 68.880], ["M9", 39.160, 71.880], ["M9", 39.160, 74.880], ["M9", 39.160, 77.880], ["M9", 39.160, 80.880], ["M9", 45.160, 118.880], ["M9", 45.160, 121.880], ["M9", 45.160, 124.880], ["M9", 45.160, 127.880], ["M9", 45.160, 130.880], ["M9", 39.160, 118.880], ["M9", 39.160, 121.880], ["M9", 39.160, 124.880], ["M9", 39.160, 127.880], ["M9", 39.160, 130.880], ["M9", 45.160, 168.880], ["M9", 45.160, 171.880], ["M9", 45.160, 174.880], ["M9", 45.160, 177.880], ["M9", 45.160, 180.880], ["M9", 39.160, 168.880], ["M9", 39.160, 171.880], ["M9", 39.160, 174.880], ["M9", 39.160, 177.880], ["M9", 39.160, 180.880], ["M9", 45.160, 218.880], ["M9", 45.160, 221.880], ["M9", 45.160, 224.880], ["M9", 45.160, 227.880], ["M9", 45.160, 230.880], ["M9", 39.160, 218.880], ["M9", 39.160, 221.880], ["M9", 39.160, 224.880], ["M9", 39.160, 227.880], ["M9", 39.160, 230.880], ["M9", 45.160, 268.880], ["M9", 45.160, 271.880], ["M9", 45.160, 274.880], ["M9", 45.160, 277.880], ["M9", 45.160, 280.880], ["M9", 39.160, 268.880], ["M9", 39.160, 271.880], ["M9", 39.160, 274.880], ["M9", 39.160, 277.880], ["M9", 39.160, 280.880], ["M9", 45.160, 318.880], ["M9", 45.160, 321.880], ["M9", 45.160, 324.880], ["M9", 45.160, 327.880], ["M9", 45.160, 330.880], ["M9", 39.160, 318.880], ["M9", 39.160, 321.880], ["M9", 39.160, 324.880], ["M9", 39.160, 327.880], ["M9", 39.160, 330.880], ["M9", 75.160, 43.880], ["M9", 75.160, 46.880], ["M9", 75.160, 49.880], ["M9", 75.160, 52.880], ["M9", 75.160, 55.880], ["M9", 69.160, 43.880], ["M9", 69.160, 46.880], ["M9", 69.160, 49.880], ["M9", 69.160, 52.880], ["M9", 69.160, 55.880], ["M9", 63.160, 43.880], ["M9", 63.160, 46.880], ["M9", 63.160, 49.880], ["M9", 63.160, 52.880], ["M9", 63.160, 55.880], ["M9", 75.160, 93.880], ["M9", 75.160, 96.880], ["M9", 75.160, 99.880], ["M9", 75.160, 102.880], ["M9", 75.160, 105.880], ["M9", 69.160, 93.880], ["M9", 69.160, 96.880], ["M9", 69.160, 99.880], ["M9", 69.160, 102.880], ["M9", 69.160, 105.880], ["M9", 63.160, 93.880], ["M9", 63.160, 96.880], ["M9", 63.160, 99.880], ["M9", 63.160, 102.880], ["M9", 63.160, 105.880], ["M9", 75.160, 143.880], ["M9", 75.160, 146.880], ["M9", 75.160, 149.880], ["M9", 75.160, 152.880], ["M9", 75.160, 155.880], ["M9", 69.160, 143.880], ["M9", 69.160, 146.880], ["M9", 69.160, 149.880], ["M9", 69.160, 152.880], ["M9", 69.160, 155.880], ["M9", 63.160, 143.880], ["M9", 63.160, 146.880], ["M9", 63.160, 149.880], ["M9", 63.160, 152.880], ["M9", 63.160, 155.880], ["M9", 75.160, 193.880], ["M9", 75.160, 196.880], ["M9", 75.160, 199.880], ["M9", 75.160, 202.880], ["M9", 75.160, 205.880], ["M9", 69.160, 193.880], ["M9", 69.160, 196.880], ["M9", 69.160, 199.880], ["M9", 69.160, 202.880], ["M9", 69.160, 205.880], ["M9", 63.160, 193.880], ["M9", 63.160, 196.880], ["M9", 63.160, 199.880], ["M9", 63.160, 202.880], ["M9", 63.160, 205.880], ["M9", 75.160, 243.880], ["M9", 75.160, 246.880], ["M9", 75.160, 249.880], ["M9", 75.160, 252.880], ["M9", 75.160, 255.880], ["M9", 69.160, 243.880], ["M9", 69.160, 246.880], ["M9", 69.160, 249.880], ["M9", 69.160, 252.880], ["M9", 69.160, 255.880], ["M9", 63.160, 243.880], ["M9", 63.160, 246.880], ["M9", 63.160, 249.880], ["M9", 63.160, 252.880], ["M9", 63.160, 255.880], ["M9", 75.160, 293.880], ["M9", 75.160, 296.880], ["M9", 75.160, 299.880], ["M9", 75.160, 302.880], ["M9", 75.160, 305.880], ["M9", 69.160, 293.880], ["M9", 69.160, 296.880], ["M9", 69.160, 299.880], ["M9", 69.160, 302.880], ["M9", 69.160, 305.880], ["M9", 63.160, 293.880], ["M9", 63.160, 296.880], ["M9", 63.160, 299.880], ["M9", 63.160, 302.880], ["M9", 63.160, 305.880], ["M9", 75.160, 343.880], ["M9", 75.160, 346.880], ["M9", 75.160, 349.880], ["M9", 75.160, 352.880], ["M9", 75.160, 355.880], ["M9", 69.160, 343.880], ["M9", 69.160, 346.880], ["M9", 69.160, 349.880], ["M9", 69.160, 352.880], ["M9", 69.160, 355.880], ["M9", 63.160, 343.880], ["M9", 63.160, 346.880], ["M9", 63.160, 349.880], ["M9", 63.160, 352.880], ["M9", 63.160, 355.880], ["M9", 99.160, 18.880], ["M9", 99.160, 21.880], ["M9", 99.160, 24.880], ["M9", 99.160, 27.880], ["M9", 99.160, 30.880], ["M9", 93.160, 18.880], ["M9", 93.160, 21.880], ["M9", 93.160, 24.880], ["M9", 93.160, 27.880], ["M9", 93.160, 30.880], ["M9", 87.160, 18.880], ["M9", 87.160, 21.880], ["M9", 87.160, 24.880], ["M9", 87.160, 27.880], ["M9", 87.160, 30.880], ["M9", 99.160, 68.880], ["M9", 99.160, 71.880], ["M9", 99.160, 74.880], ["M9", 99.160, 77.880], ["M9", 99.160, 80.880], ["M9", 93.160, 68.880], ["M9", 93.160, 71.880], ["M9", 93.160, 74.880], ["M9", 93.160, 77.880], ["M9", 93.160, 80.880], ["M9", 87.160, 68.880], ["M9", 87.160, 71.880], ["M9", 87.160, 74.880], ["M9", 87.160, 77.880], ["M9", 87.160, 80.880], ["M9", 99.160, 118.880], ["M9", 99.160, 121.880], ["M9", 99.160, 124.880], ["M9", 99.160, 127.880], ["M9", 99.160, 130.880], ["M9", 93.160, 118.880], ["M9", 93.160, 121.880], ["M9", 93.160, 124.880], ["M9", 93.160, 127.880], ["M9", 93.160, 130.880], ["M9", 87.160, 118.880], ["M9", 87.160, 121.880], ["M9", 87.160, 124.880], ["M9", 87.160, 127.880], ["M9", 87.160, 130.880], ["M9", 99.160, 168.880], ["M9", 99.160, 171.880], ["M9", 99.160, 174.880], ["M9", 99.160, 177.880], ["M9", 99.160, 180.880], ["M9", 93.160, 168.880], ["M9", 93.160, 171.880], ["M9", 93.160, 174.880], ["M9", 93.160, 177.880], ["M9", 93.160, 180.880], ["M9", 87.160, 168.880], ["M9", 87.160, 171.880], ["M9", 87.160, 174.880], ["M9", 87.160, 177.880], ["M9", 87.160, 180.880], ["M9", 99.160, 218.880], ["M9", 99.160, 221.880], ["M9", 99.160, 224.880], ["M9", 99.160, 227.880], ["M9", 99.160, 230.880], ["M9", 93.160, 218.880], ["M9", 93.160, 221.880], ["M9", 93.160, 224.880], ["M9", 93.160, 227.880], ["M9", 93.160, 230.880], ["M9", 87.160, 218.880], ["M9", 87.160, 221.880], ["M9", 87.160, 224.880], ["M9", 87.160, 227.880], ["M9", 87.160, 230.880], ["M9", 99.160, 268.880], ["M9", 99.160, 271.880], ["M9", 99.160, 274.880], ["M9", 99.160, 277.880], ["M9", 99.160, 280.880], ["M9", 93.160, 268.880], ["M9", 93.160, 271.880], ["M9", 93.160, 274.880], ["M9", 93.160, 277.880], ["M9", 93.160, 280.880], ["M9", 87.160, 268.880], ["M9", 87.160, 271.880], ["M9", 87.160, 274.880], ["M9", 87.160, 277.880], ["M9", 87.160, 280.880], ["M9", 99.160, 318.880], ["M9", 99.160, 321.880], ["M9", 99.160, 324.880], ["M9", 99.160, 327.880], ["M9", 99.160, 330.880], ["M9", 93.160, 318.880], ["M9", 93.160, 321.880], ["M9", 93.160, 324.880], ["M9", 93.160, 327.880], ["M9", 93.160, 330.880], ["M9", 87.160, 318.880], ["M9", 87.160, 321.880], ["M9", 87.160, 324.880], ["M9", 87.160, 327.880], ["M9", 87.160, 330.880], ["M9", 123.160, 43.880], ["M9", 123.160, 46.880], ["M9", 123.160, 49.880], ["M9", 123.160, 52.880], ["M9", 123.160, 55.880], ["M9", 117.160, 43.880], ["M9", 117.160, 46.880], ["M9", 117.160, 49.880], ["M9", 117.160, 52.880], ["M9", 117.160, 55.880], ["M9", 111.160, 43.880], ["M9", 111.160, 46.880], ["M9", 111.160, 49.880], ["M9", 111.160, 52.880], ["M9", 111.160, 55.880], ["M9", 123.160, 93.880], ["M9", 123.160, 96.880], ["M9", 123.160, 99.880], ["M9", 123.160, 102.880], ["M9", 123.160, 105.880], ["M9", 117.160, 93.880], ["M9", 117.160, 96.880], ["M9", 117.160, 99.880], ["M9", 117.160, 102.880], ["M9", 117.160, 105.880], ["M9", 111.160, 93.880], ["M9", 111.160, 96.880], ["M9", 111.160, 99.880], ["M9", 111.160, 102.880], ["M9", 111.160, 105.880], ["M9", 123.160, 143.880], ["M9", 123.160, 146.880], ["M9", 123.160, 149.880], ["M9", 123.160, 152.880], ["M9", 123.160, 155.880], ["M9", 117.160, 143.880], ["M9", 117.160, 146.880], ["M9", 117.160, 149.880], ["M9", 117.160, 152.880], ["M9", 117.160, 155.880], ["M9", 111.160, 143.880], ["M9", 111.160, 146.880], ["M9", 111.160, 149.880], ["M9", 111.160, 152.880], ["M9", 111.160, 155.880], ["M9", 123.160, 193.880], ["M9", 123.160, 196.880], ["M9", 123.160, 199.880], ["M9", 123.160, 202.880], ["M9", 123.160, 205.880], ["M9", 117.160, 193.880], ["M9", 117.160, 196.880], ["M9", 117.160, 199.880], ["M9", 117.160, 202.880], ["M9", 117.160, 205.880], ["M9", 111.160, 193.880], ["M9", 111.160, 196.880], ["M9", 111.160, 199.880], ["M9", 111.160, 202.880], ["M9", 111.160, 205.880], ["M9", 123.160, 243.880], ["M9", 123.160, 246.880], ["M9", 123.160, 249.880], ["M9", 123.160, 252.880], ["M9", 123.160, 255.880], ["M9", 117.160, 243.880], ["M9", 117.160, 246.880], ["M9", 117.160, 249.880], ["M9", 117.160, 252.880], ["M9", 117.160, 255.880], ["M9", 111.160, 243.880], ["M9", 111.160, 246.880], ["M9", 111.160, 249.880], ["M9", 111.160, 252.880], ["M9", 111.160, 255.880], ["M9", 123.160, 293.880], ["M9", 123.160, 296.880], ["M9", 123.160, 299.880], ["M9", 123.160, 302.880], ["M9", 123.160, 305.880], ["M9", 117.160, 293.880], ["M9", 117.160, 296.880], ["M9", 117.160, 299.880], ["M9", 117.160, 302.880], ["M9", 117.160, 305.880], ["M9", 111.160, 293.880], ["M9", 111.160, 296.880], ["M9", 111.160, 299.880], ["M9", 111.160, 302.880], ["M9", 111.160, 305.880], ["M9", 123.160, 343.880], ["M9", 123.160, 346.880], ["M9", 123.160, 349.880], ["M9", 123.160, 352.880], ["M9", 123.160, 355.880], ["M9", 117.160, 343.880], ["M9", 117.160, 346.880], ["M9", 117.160, 349.880], ["M9", 117.160, 352.880], ["M9", 117.160, 355.880], ["M9", 111.160, 343.880], ["M9", 111.160, 346.880], ["M9", 111.160, 349.880], ["M9", 111.160, 352.880], ["M9", 111.160, 355.880]]
 
 [[macro]]
 name = "fakeregfile_64x64"

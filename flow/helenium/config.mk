@@ -16,14 +16,14 @@ export FAST_MACRO_LIBS = $(REGISTER_FILE_LIBS) $(PORT_VIEW_DIR)/helenium_port_fa
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/helenium_port/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: partitions stacked on the east edge, the top's strip on the
-# west with its band of logic sized at 60%. Rows below the stack make the
-# core 2.6 times as tall as wide; the top's logic stays beside the data
-# buffer and the scoreboards, so they stay mostly empty.
-export CORE_UTILIZATION = 60
-export CORE_ASPECT_RATIO = 2.6
+# floorplan: partitions stacked against the north-east corner, the data
+# buffer's macros in a row below them, and the die as wide as its height
+# over width allows; the top's own cells may fill at most the utilization
+# given of what the strip and the rows below the stack leave free
+export CORE_UTILIZATION = 50
+export DIE_ASPECT_RATIO = 2.75
 export CORE_MARGIN = 2.16
-export CHANNEL_WIDTH = 10.8
+export CHANNEL_WIDTH = 11.88
 export PORT_BUFFER_COLUMN = 6.48
 # rows of the port buffer column are 4.48 um wide beside the halo and keep their taps
 export TAP_ROW_MIN_WIDTH = 4
@@ -43,7 +43,10 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # placement
-export PLACE_DENSITY = 0.66
+# At 0.60 and above the cells packed beside u_port1 and u_port2 and
+# overflowed the global routes there, while the rows below the stack stayed
+# empty; 0.56 spreads them into those rows.
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/helenium/post_global_place.tcl
 
 # scan: the core tree on chain 8, the divided configuration clock on chain 9

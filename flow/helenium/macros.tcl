@@ -22,6 +22,39 @@ proc place_fixed {inst x y orientation grid} {
   $inst setPlacementStatus FIRM
 }
 
+# A register file's pins are small squares on M4 at its edge. Where an M5
+# track crosses them, the router takes the pin from above, at the edge of the
+# macro's obstruction, and fails its spacing rules there, so the pin column
+# is moved by whole sites to lie midway between two M5 tracks.
+proc between_tracks {inst x orientation grid} {
+  lassign $grid left bottom site_width row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  lassign [$tracks getGridPatternX 0] origin count step
+  set origin [expr {double($origin) / $dbu}]
+  set step [expr {double($step) / $dbu}]
+  set master [$inst getMaster]
+  set pin [lindex [[lindex [[$master findMTerm wdata_in\[0\]] getMPins] 0] getGeometry] 0]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  if {$orientation eq "MY"} {
+    set pin_x [expr {double([$master getWidth]) / $dbu - $pin_x}]
+  }
+  set x [expr {$left + round(($x - $left) / $site_width) * $site_width}]
+  set best $x
+  set best_error $step
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set candidate [expr {$x + $sites * $site_width}]
+    set phase [expr {fmod($candidate + $pin_x - $origin, $step)}]
+    set error [expr {abs($phase - $step / 2)}]
+    if {$error < $best_error - 1e-6} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
 proc size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -48,9 +81,8 @@ dict for {index inst} $ports {
   dict set port_bottom $index $bottom
 }
 
-# the partition whose outputs reach a macro's read address through logic
-# alone, or -1 where none or several do
-proc read_address_partition {macro partition ports} {
+# partitions whose outputs reach a macro's read address through logic alone
+proc read_address_partitions {macro partition} {
   set found {}
   set nets {}
   foreach iterm [$macro getITerms] {
@@ -83,35 +115,84 @@ proc read_address_partition {macro partition ports} {
       }
     }
   }
-  if {[dict size $found] != 1} {
-    return -1
-  }
-  dict for {index inst} $ports {
-    if {[dict exists $found [$inst getName]]} {
-      return $index
-    }
-  }
-  return -1
+  return [dict keys $found]
 }
 
-# Scoreboard macros stand at the height of their partition, in the strip's
-# east column, pins facing west to the logic. The intake and data-buffer
-# macros stand in the west column at the middle of the stack, mirrored so
-# that their pins face east.
-set west {}
+# ports that a macro's read data reach through logic and at most one
+# register, entered at its data input
+proc read_data_ports {macro} {
+  set found {}
+  set queue {}
+  foreach iterm [$macro getITerms] {
+    if {[string match rdata_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 1]
+    }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net left
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]] && [dict get $seen [$net getName]] >= $left} {
+      continue
+    }
+    dict set seen [$net getName] $left
+    foreach bterm [$net getBTerms] {
+      dict set found [$bterm getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set next $left
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] ne "D" || $left == 0} {
+          continue
+        }
+        set next [expr {$left - 1}]
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Each scoreboard macro takes its read address from one partition's acks
+# through logic alone. The data buffer's macros send their read data through
+# the output register to the response data pins. The intake macros are the
+# rest.
+set intake {}
+set buffer {}
 set scoreboards {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set master [$inst getMaster]
   if {![$master isBlock] || $master eq $partition} {
     continue
   }
-  set index [read_address_partition $inst $partition $ports]
-  if {$index >= 0} {
-    dict lappend scoreboards $index $inst
+  set readers [read_address_partitions $inst $partition]
+  if {[llength $readers] == 1} {
+    dict for {index port} $ports {
+      if {[$port getName] eq [lindex $readers 0]} {
+        dict lappend scoreboards $index $inst
+      }
+    }
+  } elseif {[llength [lsearch -all -glob [read_data_ports $inst] rsp_dat_data*]] > 0} {
+    lappend buffer $inst
   } else {
-    lappend west $inst
+    lappend intake $inst
   }
 }
+
+# Scoreboard macros stand at the height of their partition, in the strip's
+# east column, pins facing west to the logic.
 dict for {index macros} $scoreboards {
   set height 0.0
   foreach macro $macros {
@@ -120,23 +201,37 @@ dict for {index macros} $scoreboards {
   set y [expr {[dict get $port_bottom $index] + ($port_height - $height) / 2 + $halo}]
   foreach macro $macros {
     lassign [size $macro] width macro_height
-    place_fixed $macro [expr {$port_left - $channel - $width}] $y R0 $grid
+    set x [between_tracks $macro [expr {$port_left - $channel - $width}] R0 $grid]
+    place_fixed $macro $x $y R0 $grid
     set y [expr {$y + $macro_height + 2 * $halo}]
   }
 }
 
-# data-buffer macros below the middle, intake macros above
-set west [lsort -command {apply {{a b} {
-  expr {[[$b getMaster] getHeight] - [[$a getMaster] getHeight]}
-}}} $west]
-set height 0.0
-foreach macro $west {
-  set height [expr {$height + [lindex [size $macro] 1] + 2 * $halo}]
+# Intake macros stand in the north-west corner beside u_port0, near the
+# request pins, mirrored so that their pins face east.
+set y [expr {$core_top - $halo}]
+foreach macro $intake {
+  set y [expr {$y - [lindex [size $macro] 1]}]
+  place_fixed $macro [between_tracks $macro [expr {$core_left + $halo}] MY $grid] $y MY $grid
+  set y [expr {$y - 2 * $halo}]
 }
-set stack_middle [expr {($core_top + [dict get $port_bottom [expr {[dict size $ports] - 1}]]) / 2}]
-set y [expr {$stack_middle - $height / 2 + $halo}]
-foreach macro $west {
-  place_fixed $macro $core_left $y MY $grid
-  set y [expr {$y + [lindex [size $macro] 1] + 2 * $halo}]
+
+# The data buffer's macros stand in a row along the south edge, below the
+# stack, with gaps of equal width between them for their logic. The data
+# beats come down the channel west of the stack, so each macro faces the
+# foot of that channel.
+set width 0.0
+foreach macro $buffer {
+  set width [expr {$width + [lindex [size $macro] 0] + 2 * $halo}]
 }
-utl::report "Macros: [dict size $ports] partitions, [llength [concat {*}[dict values $scoreboards]]] scoreboard and [llength $west] west-column macros placed"
+set gap [expr {($core_right - $core_left - $width) / max(1, [llength $buffer])}]
+set channel_foot [expr {$port_left - $channel / 2}]
+set x $core_left
+foreach macro $buffer {
+  set x [expr {$x + $gap + $halo}]
+  set macro_width [lindex [size $macro] 0]
+  set orientation [expr {$x + $macro_width / 2 < $channel_foot ? "MY" : "R0"}]
+  place_fixed $macro [between_tracks $macro $x $orientation $grid] [expr {$core_bottom + $halo}] $orientation $grid
+  set x [expr {$x + $macro_width + $halo}]
+}
+utl::report "Macros: [dict size $ports] partitions, [llength [concat {*}[dict values $scoreboards]]] scoreboard, [llength $intake] intake and [llength $buffer] data-buffer macros placed"

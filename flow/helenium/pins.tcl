@@ -4,8 +4,6 @@ source $::env(PROJECT_DIR)/flow/pins.tcl
 # receive below, as on the partition's east edge
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stack_bottom {}
-set stack_top {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "helenium_port"} {
     continue
@@ -18,16 +16,18 @@ foreach inst [$block getInsts] {
   set corner [expr {0.04 * ($top - $bottom)}]
   place_stretch right [expr {$bottom + $corner}] [expr {$top - $corner}] \
     [list ${prefix}rx_*] [list ${prefix}lnk_clk ${prefix}lnk_rst_n] [list ${prefix}tx_*]
-  set stack_bottom [expr {$stack_bottom eq "" ? $bottom : min($stack_bottom, $bottom)}]
-  set stack_top [expr {$stack_top eq "" ? $top : max($stack_top, $top)}]
 }
 
-# west edge faces the home agent: requests above the clock, responses below,
-# along the height of the stack, so that the clock pin stays level with the
-# trunk's middle
-set corner [expr {0.04 * ($stack_top - $stack_bottom)}]
-place_stretch left [expr {$stack_bottom + $corner}] [expr {$stack_top - $corner}] \
-  {{rsp_*} {scan_*}} {clk rst_n} {{req_*}}
+# West edge faces the home agent: requests on the north half, where the
+# intake stands, responses on the south half, down to the data buffer, and
+# the clock between them. Valids, readies, credits and scan stand next to the
+# clock, because the first wake the regional gates, whose enable flops sit
+# near the middle, and scan reaches every partition; the wide data buses take
+# the far ends.
+place_edge left \
+  {{rsp_valid rsp_credit rsp_dat_valid rsp_dat_credit rsp_dat_last rsp_dat_id*} {scan_*} {rsp_data*} {rsp_dat_data*}} \
+  {clk rst_n} \
+  {{req_valid req_ready} {req_data*}}
 
 # north edge: configuration, reads to the west of the clock, writes to the east
 place_edge top {{axi_ar* axi_r*}} {axi_clk cfg_rst_n} {{axi_aw* axi_w* axi_b*}}
