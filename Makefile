@@ -21,6 +21,8 @@ PORT_FLOW := flow/helenium_port/config.mk $(wildcard flow/helenium_port/*.tcl) $
 TOP_FLOW := flow/helenium/config.mk $(wildcard flow/helenium/*.tcl) $(FLOW_SCRIPTS)
 
 include tools/flow.mk
+include scripts/handoff.mk
+include scripts/clocking.mk
 
 # A stage runs again only when the content of its inputs or its settings
 # differ from those of its last successful run.
@@ -199,7 +201,7 @@ signoff: views-port finish-top
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k --output-sync=target flat-timing trunk-plan gate-enables || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
