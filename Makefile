@@ -215,18 +215,21 @@ ci-flow: synth-port place-port check-port equiv-port
 model:
 	$(MAKE) -C model
 
-# continuous integration: make ci, about 10 to 15 minutes. Its parts run side
-# by side, each with its output kept together, and the top is synthesized
-# against the placed partition's views, so that no partition is routed.
+# continuous integration: make ci, about 10 to 15 minutes. The sign-off runs
+# and the layout go side by side, each with its output kept together, and the
+# top is synthesized against the placed partition's views, so that no
+# partition is routed. The partition is placed before the layout's parts run
+# side by side, because the stock flow's steps must not run in parallel.
 CI_DIR := $(BUILD)/ci
-CI_JOBS ?= 4
 
-.PHONY: ci ci-parts ci-signoff ci-signoff-port ci-signoff-top ci-early check-floorplan
+.PHONY: ci ci-layout ci-signoff ci-signoff-port ci-signoff-top ci-early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target PORT_VIEW_SOURCE=placed THREADS=4 ci-parts
+	$(MAKE) --no-print-directory -j 3 --output-sync=target THREADS=4 ci-signoff-port ci-signoff-top ci-layout
 
-ci-parts: ci-signoff ci-flow ci-early check-floorplan xcheck
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 PORT_VIEW_SOURCE=placed place-port
+	$(MAKE) --no-print-directory -j 3 --output-sync=target PORT_VIEW_SOURCE=placed ci-flow ci-early check-floorplan xcheck
 
 # design, bench, coverage and mutants of both levels
 ci-signoff: ci-signoff-port ci-signoff-top
