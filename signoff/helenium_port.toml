@@ -16,7 +16,7 @@ sdc = ["constraints/helenium_port.shift.sdc"]
 
 # west budgets, the top's share of each boundary path
 [[timing.port]]
-name = ["gate_en", "snp_*", "dat_gnt", "rty_*"]
+name = ["gate_en", "snp_*", "ack_hold", "dat_gnt", "rty_*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
