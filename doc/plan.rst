@@ -377,9 +377,11 @@ connects from M6. The top routes signals up to M7, and M8 and M9 carry only
 power. The static drop of 3% per rail is shared as 1.0% in a partition and
 2.0% in the top, since the drops of the two levels add. The top is fed at
 bumps of 16 um on a 25 um checkerboard, so at a 50 um pitch for each rail.
-M8 and M9 may be no wider than 2 um in this kit, so their straps are 1.6 um
+M8 and M9 may be no wider than 2 um in this kit, so their straps are 2 um
 wide and 6 um apart for each rail, and each bump feeds every strap of its
-net under its pad. Each 64x64 macro is counted at 1.5 mW and each 128x64
+net under its pad. Each register file has M5 straps of its own at half the
+core pitch, joined to M6, since its M4 supply pins otherwise reach the grid
+through few vias. Each 64x64 macro is counted at 1.5 mW and each 128x64
 macro at 2.0 mW. Cells are LVT, with SLVT on at most 25% of cells.
 
 RTL freeze

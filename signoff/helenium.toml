@@ -19,8 +19,8 @@ sdc = ["constraints/helenium.shift.sdc"]
 # points along each. The two source lists are written by
 # scripts/bump_sources.py (make bump-sources) from the top's floorplan.
 [power]
-sources.VDD = [["M9", 24.160, 18.880], ["M9", 24.160, 21.880], ["M9", 24.160, 24.880], ["M9", 24.160, 27.880], ["M9", 24.160, 30.880], ["M9", 18.160, 18.880], ["M9", 18.160, 21.880], ["M9", 18.160, 24.880], ["M9", 18.160, 27.880], ["M9", 18.160, 30.880], ["M9", 12.160, 18.880], ["M9", 12.160, 21.880], ["M9", 12.160, 24.880], ["M9", 12.160, 27.880], ["M9", 12.160, 30.880], ["M9", 24.160, 68.880], ["M9", 24.160, 71.880], ["M9", 24.160, 74.880], ["M9", 24.160, 77.880], ["M9", 24.160, 80.880], ["M9", 18.160, 68.880], ["M9", 18.160, 71.880], ["M9", 18.160, 74.880], ["M9", 18.160, 77.880], ["M9", 18.160, 80.880], ["M9", 12.160, 68.880], ["M9", 12.160, 71.880], ["M9", 12.160, 74.880], ["M9", 12.160, 77.880], ["M9", 12.160, 80.880], ["M9", 24.160, 118.880], ["M9", 24.160, 121.880], ["M9", 24.160, 124.880], ["M9", 24.160, 127.880], ["M9", 24.160, 130.880], ["M9", 18.160, 118.880], ["M9", 18.160, 121.880], ["M9", 18.160, 124.880], ["M9", 18.160, 127.880], ["M9", 18.160, 130.880], ["M9", 12.160, 118.880], ["M9", 12.160, 121.880], ["M9", 12.160, 124.880], ["M9", 12.160, 127.880], ["M9", 12.160, 130.880], ["M9", 24.160, 168.880], ["M9", 24.160, 171.880], ["M9", 24.160, 174.880], ["M9", 24.160, 177.880], ["M9", 24.160, 180.880], ["M9", 18.160, 168.880], ["M9", 18.160, 171.880], ["M9", 18.160, 174.880], ["M9", 18.160, 177.880], ["M9", 18.160, 180.880], ["M9", 12.160, 168.880], ["M9", 12.160, 171.880], ["M9", 12.160, 174.880], ["M9", 12.160, 177.880], ["M9", 12.160, 180.880], ["M9", 24.160, 218.880], ["M9", 24.160, 221.880], ["M9", 24.160, 224.880], ["M9", 24.160, 227.880], ["M9", 24.160, 230.880], ["M9", 18.160, 218.880], ["M9", 18.160, 221.880], ["M9", 18.160, 224.880], ["M9", 18.160, 227.880], ["M9", 18.160, 230.880], ["M9", 12.160, 218.880], ["M9", 12.160, 221.880], ["M9", 12.160, 224.880], ["M9", 12.160, 227.880], ["M9", 12.160, 230.880], ["M9", 24.160, 268.880], ["M9", 24.160, 271.880], ["M9", 24.160, 274.880], ["M9", 24.160, 277.880], ["M9", 24.160, 280.880], ["M9", 18.160, 268.880], ["M9", 18.160, 271.880], ["M9", 18.160, 274.880], ["M9", 18.160, 277.880], ["M9", 18.160, 280.880], ["M9", 12.160, 268.880], ["M9", 12.160, 271.880], ["M9", 12.160, 274.880], ["M9", 12.160, 277.880], ["M9", 12.160, 280.880], ["M9", 24.160, 318.880], ["M9", 24.160, 321.880], ["M9", 24.160, 324.880], ["M9", 24.160, 327.880], ["M9", 24.160, 330.880], ["M9", 18.160, 318.880], ["M9", 18.160, 321.880], ["M9", 18.160, 324.880], ["M9", 18.160, 327.880], ["M9", 18.160, 330.880], ["M9", 12.160, 318.880], ["M9", 12.160, 321.880], ["M9", 12.160, 324.880], ["M9", 12.160, 327.880], ["M9", 12.160, 330.880], ["M9", 48.160, 43.880], ["M9", 48.160, 46.880], ["M9", 48.160, 49.880], ["M9", 48.160, 52.880], ["M9", 48.160, 55.880], ["M9", 42.160, 43.880], ["M9", 42.160, 46.880], ["M9", 42.160, 49.880], ["M9", 42.160, 52.880], ["M9", 42.160, 55.880], ["M9", 36.160, 43.880], ["M9", 36.160, 46.880], ["M9", 36.160, 49.880], ["M9", 36.160, 52.880], ["M9", 36.160, 55.880], ["M9", 48.160, 93.880], ["M9", 48.160, 96.880], ["M9", 48.160, 99.880], ["M9", 48.160, 102.880], ["M9", 48.160, 105.880], ["M9", 42.160, 93.880], ["M9", 42.160, 96.880], ["M9", 42.160, 99.880], ["M9", 42.160, 102.880], ["M9", 42.160, 105.880], ["M9", 36.160, 93.880], ["M9", 36.160, 96.880], ["M9", 36.160, 99.880], ["M9", 36.160, 102.880], ["M9", 36.160, 105.880], ["M9", 48.160, 143.880], ["M9", 48.160, 146.880], ["M9", 48.160, 149.880], ["M9", 48.160, 152.880], ["M9", 48.160, 155.880], ["M9", 42.160, 143.880], ["M9", 42.160, 146.880], ["M9", 42.160, 149.880], ["M9", 42.160, 152.880], ["M9", 42.160, 155.880], ["M9", 36.160, 143.880], ["M9", 36.160, 146.880], ["M9", 36.160, 149.880], ["M9", 36.160, 152.880], ["M9", 36.160, 155.880], ["M9", 48.160, 193.880], ["M9", 48.160, 196.880], ["M9", 48.160, 199.880], ["M9", 48.160, 202.880], ["M9", 48.160, 205.880], ["M9", 42.160, 193.880], ["M9", 42.160, 196.880], ["M9", 42.160, 199.880], ["M9", 42.160, 202.880], ["M9", 42.160, 205.880], ["M9", 36.160, 193.880], ["M9", 36.160, 196.880], ["M9", 36.160, 199.880], ["M9", 36.160, 202.880], ["M9", 36.160, 205.880], ["M9", 48.160, 243.880], ["M9", 48.160, 246.880], ["M9", 48.160, 249.880], ["M9", 48.160, 252.880], ["M9", 48.160, 255.880], ["M9", 42.160, 243.880], ["M9", 42.160, 246.880], ["M9", 42.160, 249.880], ["M9", 42.160, 252.880], ["M9", 42.160, 255.880], ["M9", 36.160, 243.880], ["M9", 36.160, 246.880], ["M9", 36.160, 249.880], ["M9", 36.160, 252.880], ["M9", 36.160, 255.880], ["M9", 48.160, 293.880], ["M9", 48.160, 296.880], ["M9", 48.160, 299.880], ["M9", 48.160, 302.880], ["M9", 48.160, 305.880], ["M9", 42.160, 293.880], ["M9", 42.160, 296.880], ["M9", 42.160, 299.880], ["M9", 42.160, 302.880], ["M9", 42.160, 305.880], ["M9", 36.160, 293.880], ["M9", 36.160, 296.880], ["M9", 36.160, 299.880], ["M9", 36.160, 302.880], ["M9", 36.160, 305.880], ["M9", 48.160, 343.880], ["M9", 48.160, 346.880], ["M9", 48.160, 349.880], ["M9", 48.160, 352.880], ["M9", 48.160, 355.880], ["M9", 42.160, 343.880], ["M9", 42.160, 346.880], ["M9", 42.160, 349.880], ["M9", 42.160, 352.880], ["M9", 42.160, 355.880], ["M9", 36.160, 343.880], ["M9", 36.160, 346.880], ["M9", 36.160, 349.880], ["M9", 36.160, 352.880], ["M9", 36.160, 355.880], ["M9", 72.160, 18.880], ["M9", 72.160, 21.880], ["M9", 72.160, 24.880], ["M9", 72.160, 27.880], ["M9", 72.160, 30.880], ["M9", 66.160, 18.880], ["M9", 66.160, 21.880], ["M9", 66.160, 24.880], ["M9", 66.160, 27.880], ["M9", 66.160, 30.880], ["M9", 60.160, 18.880], ["M9", 60.160, 21.880], ["M9", 60.160, 24.880], ["M9", 60.160, 27.880], ["M9", 60.160, 30.880], ["M9", 72.160, 68.880], ["M9", 72.160, 71.880], ["M9", 72.160, 74.880], ["M9", 72.160, 77.880], ["M9", 72.160, 80.880], ["M9", 66.160, 68.880], ["M9", 66.160, 71.880], ["M9", 66.160, 74.880], ["M9", 66.160, 77.880], ["M9", 66.160, 80.880], ["M9", 60.160, 68.880], ["M9", 60.160, 71.880], ["M9", 60.160, 74.880], ["M9", 60.160, 77.880], ["M9", 60.160, 80.880], ["M9", 72.160, 118.880], ["M9", 72.160, 121.880], ["M9", 72.160, 124.880], ["M9", 72.160, 127.880], ["M9", 72.160, 130.880], ["M9", 66.160, 118.880], ["M9", 66.160, 121.880], ["M9", 66.160, 124.880], ["M9", 66.160, 127.880], ["M9", 66.160, 130.880], ["M9", 60.160, 118.880], ["M9", 60.160, 121.880], ["M9", 60.160, 124.880], ["M9", 60.160, 127.880], ["M9", 60.160, 130.880], ["M9", 72.160, 168.880], ["M9", 72.160, 171.880], ["M9", 72.160, 174.880], ["M9", 72.160, 177.880], ["M9", 72.160, 180.880], ["M9", 66.160, 168.880], ["M9", 66.160, 171.880], ["M9", 66.160, 174.880], ["M9", 66.160, 177.880], ["M9", 66.160, 180.880], ["M9", 60.160, 168.880], ["M9", 60.160, 171.880], ["M9", 60.160, 174.880], ["M9", 60.160, 177.880], ["M9", 60.160, 180.880], ["M9", 72.160, 218.880], ["M9", 72.160, 221.880], ["M9", 72.160, 224.880], ["M9", 72.160, 227.880], ["M9", 72.160, 230.880], ["M9", 66.160, 218.880], ["M9", 66.160, 221.880], ["M9", 66.160, 224.880], ["M9", 66.160, 227.880], ["M9", 66.160, 230.880], ["M9", 60.160, 218.880], ["M9", 60.160, 221.880], ["M9", 60.160, 224.880], ["M9", 60.160, 227.880], ["M9", 60.160, 230.880], ["M9", 72.160, 268.880], ["M9", 72.160, 271.880], ["M9", 72.160, 274.880], ["M9", 72.160, 277.880], ["M9", 72.160, 280.880], ["M9", 66.160, 268.880], ["M9", 66.160, 271.880], ["M9", 66.160, 274.880], ["M9", 66.160, 277.880], ["M9", 66.160, 280.880], ["M9", 60.160, 268.880], ["M9", 60.160, 271.880], ["M9", 60.160, 274.880], ["M9", 60.160, 277.880], ["M9", 60.160, 280.880], ["M9", 72.160, 318.880], ["M9", 72.160, 321.880], ["M9", 72.160, 324.880], ["M9", 72.160, 327.880], ["M9", 72.160, 330.880], ["M9", 66.160, 318.880], ["M9", 66.160, 321.880], ["M9", 66.160, 324.880], ["M9", 66.160, 327.880], ["M9", 66.160, 330.880], ["M9", 60.160, 318.880], ["M9", 60.160, 321.880], ["M9", 60.160, 324.880], ["M9", 60.160, 327.880], ["M9", 60.160, 330.880], ["M9", 96.160, 43.880], ["M9", 96.160, 46.880], ["M9", 96.160, 49.880], ["M9", 96.160, 52.880], ["M9", 96.160, 55.880], ["M9", 90.160, 43.880], ["M9", 90.160, 46.880], ["M9", 90.160, 49.880], ["M9", 90.160, 52.880], ["M9", 90.160, 55.880], ["M9", 96.160, 93.880], ["M9", 96.160, 96.880], ["M9", 96.160, 99.880], ["M9", 96.160, 102.880], ["M9", 96.160, 105.880], ["M9", 90.160, 93.880], ["M9", 90.160, 96.880], ["M9", 90.160, 99.880], ["M9", 90.160, 102.880], ["M9", 90.160, 105.880], ["M9", 96.160, 143.880], ["M9", 96.160, 146.880], ["M9", 96.160, 149.880], ["M9", 96.160, 152.880], ["M9", 96.160, 155.880], ["M9", 90.160, 143.880], ["M9", 90.160, 146.880], ["M9", 90.160, 149.880], ["M9", 90.160, 152.880], ["M9", 90.160, 155.880], ["M9", 96.160, 193.880], ["M9", 96.160, 196.880], ["M9", 96.160, 199.880], ["M9", 96.160, 202.880], ["M9", 96.160, 205.880], ["M9", 90.160, 193.880], ["M9", 90.160, 196.880], ["M9", 90.160, 199.880], ["M9", 90.160, 202.880], ["M9", 90.160, 205.880], ["M9", 96.160, 243.880], ["M9", 96.160, 246.880], ["M9", 96.160, 249.880], ["M9", 96.160, 252.880], ["M9", 96.160, 255.880], ["M9", 90.160, 243.880], ["M9", 90.160, 246.880], ["M9", 90.160, 249.880], ["M9", 90.160, 252.880], ["M9", 90.160, 255.880], ["M9", 96.160, 293.880], ["M9", 96.160, 296.880], ["M9", 96.160, 299.880], ["M9", 96.160, 302.880], ["M9", 96.160, 305.880], ["M9", 90.160, 293.880], ["M9", 90.160, 296.880], ["M9", 90.160, 299.880], ["M9", 90.160, 302.880], ["M9", 90.160, 305.880], ["M9", 96.160, 343.880], ["M9", 96.160, 346.880], ["M9", 96.160, 349.880], ["M9", 96.160, 352.880], ["M9", 96.160, 355.880], ["M9", 90.160, 343.880], ["M9", 90.160, 346.880], ["M9", 90.160, 349.880], ["M9", 90.160, 352.880], ["M9", 90.160, 355.880], ["M9", 120.160, 18.880], ["M9", 120.160, 21.880], ["M9", 120.160, 24.880], ["M9", 120.160, 27.880], ["M9", 120.160, 30.880], ["M9", 114.160, 18.880], ["M9", 114.160, 21.880], ["M9", 114.160, 24.880], ["M9", 114.160, 27.880], ["M9", 114.160, 30.880], ["M9", 120.160, 68.880], ["M9", 120.160, 71.880], ["M9", 120.160, 74.880], ["M9", 120.160, 77.880], ["M9", 120.160, 80.880], ["M9", 114.160, 68.880], ["M9", 114.160, 71.880], ["M9", 114.160, 74.880], ["M9", 114.160, 77.880], ["M9", 114.160, 80.880], ["M9", 120.160, 118.880], ["M9", 120.160, 121.880], ["M9", 120.160, 124.880], ["M9", 120.160, 127.880], ["M9", 120.160, 130.880], ["M9", 114.160, 118.880], ["M9", 114.160, 121.880], ["M9", 114.160, 124.880], ["M9", 114.160, 127.880], ["M9", 114.160, 130.880], ["M9", 120.160, 168.880], ["M9", 120.160, 171.880], ["M9", 120.160, 174.880], ["M9", 120.160, 177.880], ["M9", 120.160, 180.880], ["M9", 114.160, 168.880], ["M9", 114.160, 171.880], ["M9", 114.160, 174.880], ["M9", 114.160, 177.880], ["M9", 114.160, 180.880], ["M9", 120.160, 218.880], ["M9", 120.160, 221.880], ["M9", 120.160, 224.880], ["M9", 120.160, 227.880], ["M9", 120.160, 230.880], ["M9", 114.160, 218.880], ["M9", 114.160, 221.880], ["M9", 114.160, 224.880], ["M9", 114.160, 227.880], ["M9", 114.160, 230.880], ["M9", 120.160, 268.880], ["M9", 120.160, 271.880], ["M9", 120.160, 274.880], ["M9", 120.160, 277.880], ["M9", 120.160, 280.880], ["M9", 114.160, 268.880], ["M9", 114.160, 271.880], ["M9", 114.160, 274.880], ["M9", 114.160, 277.880], ["M9", 114.160, 280.880], ["M9", 120.160, 318.880], ["M9", 120.160, 321.880], ["M9", 120.160, 324.880], ["M9", 120.160, 327.880], ["M9", 120.160, 330.880], ["M9", 114.160, 318.880], ["M9", 114.160, 321.880], ["M9", 114.160, 324.880], ["M9", 114.160, 327.880], ["M9", 114.160, 330.880]]
-sources.VSS = [["M9", 21.160, 43.880], ["M9", 21.160, 46.880], ["M9", 21.160, 49.880], ["M9", 21.160, 52.880], ["M9", 21.160, 55.880], ["M9", 15.160, 43.880], ["M9", 15.160, 46.880], ["M9", 15.160, 49.880], ["M9", 15.160, 52.880], ["M9", 15.160, 55.880], ["M9", 21.160, 93.880], ["M9", 21.160, 96.880], ["M9", 21.160, 99.880], ["M9", 21.160, 102.880], ["M9", 21.160, 105.880], ["M9", 15.160, 93.880], ["M9", 15.160, 96.880], ["M9", 15.160, 99.880], ["M9", 15.160, 102.880], ["M9", 15.160, 105.880], ["M9", 21.160, 143.880], ["M9", 21.160, 146.880], ["M9", 21.160, 149.880], ["M9", 21.160, 152.880], ["M9", 21.160, 155.880], ["M9", 15.160, 143.880], ["M9", 15.160, 146.880], ["M9", 15.160, 149.880], ["M9", 15.160, 152.880], ["M9", 15.160, 155.880], ["M9", 21.160, 193.880], ["M9", 21.160, 196.880], ["M9", 21.160, 199.880], ["M9", 21.160, 202.880], ["M9", 21.160, 205.880], ["M9", 15.160, 193.880], ["M9", 15.160, 196.880], ["M9", 15.160, 199.880], ["M9", 15.160, 202.880], ["M9", 15.160, 205.880], ["M9", 21.160, 243.880], ["M9", 21.160, 246.880], ["M9", 21.160, 249.880], ["M9", 21.160, 252.880], ["M9", 21.160, 255.880], ["M9", 15.160, 243.880], ["M9", 15.160, 246.880], ["M9", 15.160, 249.880], ["M9", 15.160, 252.880], ["M9", 15.160, 255.880], ["M9", 21.160, 293.880], ["M9", 21.160, 296.880], ["M9", 21.160, 299.880], ["M9", 21.160, 302.880], ["M9", 21.160, 305.880], ["M9", 15.160, 293.880], ["M9", 15.160, 296.880], ["M9", 15.160, 299.880], ["M9", 15.160, 302.880], ["M9", 15.160, 305.880], ["M9", 21.160, 343.880], ["M9", 21.160, 346.880], ["M9", 21.160, 349.880], ["M9", 21.160, 352.880], ["M9", 21.160, 355.880], ["M9", 15.160, 343.880], ["M9", 15.160, 346.880], ["M9", 15.160, 349.880], ["M9", 15.160, 352.880], ["M9", 15.160, 355.880], ["M9", 45.160, 18.880], ["M9", 45.160, 21.880], ["M9", 45.160, 24.880], ["M9", 45.160, 27.880], ["M9", 45.160, 30.880], ["M9", 39.160, 18.880], ["M9", 39.160, 21.880], ["M9", 39.160, 24.880], ["M9", 39.160, 27.880], ["M9", 39.160, 30.880], ["M9", 45.160, 68.880], ["M9", 45.160, 71.880], ["M9", 45.160, 74.880], ["M9", 45.160, 77.880], ["M9", 45.160, 80.880], ["M9", 39.160, 68.880], ["M9", 39.160, 71.880], ["M9", 39.160, 74.880], ["M9", 39.160, 77.880], ["M9", 39.160, 80.880], ["M9", 45.160, 118.880], ["M9", 45.160, 121.880], ["M9", 45.160, 124.880], ["M9", 45.160, 127.880], ["M9", 45.160, 130.880], ["M9", 39.160, 118.880], ["M9", 39.160, 121.880], ["M9", 39.160, 124.880], ["M9", 39.160, 127.880], ["M9", 39.160, 130.880], ["M9", 45.160, 168.880], ["M9", 45.160, 171.880], ["M9", 45.160, 174.880], ["M9", 45.160, 177.880], ["M9", 45.160, 180.880], ["M9", 39.160, 168.880], ["M9", 39.160, 171.880], ["M9", 39.160, 174.880], ["M9", 39.160, 177.880], ["M9", 39.160, 180.880], ["M9", 45.160, 218.880], ["M9", 45.160, 221.880], ["M9", 45.160, 224.880], ["M9", 45.160, 227.880], ["M9", 45.160, 230.880], ["M9", 39.160, 218.880], ["M9", 39.160, 221.880], ["M9", 39.160, 224.880], ["M9", 39.160, 227.880], ["M9", 39.160, 230.880], ["M9", 45.160, 268.880], ["M9", 45.160, 271.880], ["M9", 45.160, 274.880], ["M9", 45.160, 277.880], ["M9", 45.160, 280.880], ["M9", 39.160, 268.880], ["M9", 39.160, 271.880], ["M9", 39.160, 274.880], ["M9", 39.160, 277.880], ["M9", 39.160, 280.880], ["M9", 45.160, 318.880], ["M9", 45.160, 321.880], ["M9", 45.160, 324.880], ["M9", 45.160, 327.880], ["M9", 45.160, 330.880], ["M9", 39.160, 318.880], ["M9", 39.160, 321.880], ["M9", 39.160, 324.880], ["M9", 39.160, 327.880], ["M9", 39.160, 330.880], ["M9", 75.160, 43.880], ["M9", 75.160, 46.880], ["M9", 75.160, 49.880], ["M9", 75.160, 52.880], ["M9", 75.160, 55.880], ["M9", 69.160, 43.880], ["M9", 69.160, 46.880], ["M9", 69.160, 49.880], ["M9", 69.160, 52.880], ["M9", 69.160, 55.880], ["M9", 63.160, 43.880], ["M9", 63.160, 46.880], ["M9", 63.160, 49.880], ["M9", 63.160, 52.880], ["M9", 63.160, 55.880], ["M9", 75.160, 93.880], ["M9", 75.160, 96.880], ["M9", 75.160, 99.880], ["M9", 75.160, 102.880], ["M9", 75.160, 105.880], ["M9", 69.160, 93.880], ["M9", 69.160, 96.880], ["M9", 69.160, 99.880], ["M9", 69.160, 102.880], ["M9", 69.160, 105.880], ["M9", 63.160, 93.880], ["M9", 63.160, 96.880], ["M9", 63.160, 99.880], ["M9", 63.160, 102.880], ["M9", 63.160, 105.880], ["M9", 75.160, 143.880], ["M9", 75.160, 146.880], ["M9", 75.160, 149.880], ["M9", 75.160, 152.880], ["M9", 75.160, 155.880], ["M9", 69.160, 143.880], ["M9", 69.160, 146.880], ["M9", 69.160, 149.880], ["M9", 69.160, 152.880], ["M9", 69.160, 155.880], ["M9", 63.160, 143.880], ["M9", 63.160, 146.880], ["M9", 63.160, 149.880], ["M9", 63.160, 152.880], ["M9", 63.160, 155.880], ["M9", 75.160, 193.880], ["M9", 75.160, 196.880], ["M9", 75.160, 199.880], ["M9", 75.160, 202.880], ["M9", 75.160, 205.880], ["M9", 69.160, 193.880], ["M9", 69.160, 196.880], ["M9", 69.160, 199.880], ["M9", 69.160, 202.880], ["M9", 69.160, 205.880], ["M9", 63.160, 193.880], ["M9", 63.160, 196.880], ["M9", 63.160, 199.880], ["M9", 63.160, 202.880], ["M9", 63.160, 205.880], ["M9", 75.160, 243.880], ["M9", 75.160, 246.880], ["M9", 75.160, 249.880], ["M9", 75.160, 252.880], ["M9", 75.160, 255.880], ["M9", 69.160, 243.880], ["M9", 69.160, 246.880], ["M9", 69.160, 249.880], ["M9", 69.160, 252.880], ["M9", 69.160, 255.880], ["M9", 63.160, 243.880], ["M9", 63.160, 246.880], ["M9", 63.160, 249.880], ["M9", 63.160, 252.880], ["M9", 63.160, 255.880], ["M9", 75.160, 293.880], ["M9", 75.160, 296.880], ["M9", 75.160, 299.880], ["M9", 75.160, 302.880], ["M9", 75.160, 305.880], ["M9", 69.160, 293.880], ["M9", 69.160, 296.880], ["M9", 69.160, 299.880], ["M9", 69.160, 302.880], ["M9", 69.160, 305.880], ["M9", 63.160, 293.880], ["M9", 63.160, 296.880], ["M9", 63.160, 299.880], ["M9", 63.160, 302.880], ["M9", 63.160, 305.880], ["M9", 75.160, 343.880], ["M9", 75.160, 346.880], ["M9", 75.160, 349.880], ["M9", 75.160, 352.880], ["M9", 75.160, 355.880], ["M9", 69.160, 343.880], ["M9", 69.160, 346.880], ["M9", 69.160, 349.880], ["M9", 69.160, 352.880], ["M9", 69.160, 355.880], ["M9", 63.160, 343.880], ["M9", 63.160, 346.880], ["M9", 63.160, 349.880], ["M9", 63.160, 352.880], ["M9", 63.160, 355.880], ["M9", 99.160, 18.880], ["M9", 99.160, 21.880], ["M9", 99.160, 24.880], ["M9", 99.160, 27.880], ["M9", 99.160, 30.880], ["M9", 93.160, 18.880], ["M9", 93.160, 21.880], ["M9", 93.160, 24.880], ["M9", 93.160, 27.880], ["M9", 93.160, 30.880], ["M9", 87.160, 18.880], ["M9", 87.160, 21.880], ["M9", 87.160, 24.880], ["M9", 87.160, 27.880], ["M9", 87.160, 30.880], ["M9", 99.160, 68.880], ["M9", 99.160, 71.880], ["M9", 99.160, 74.880], ["M9", 99.160, 77.880], ["M9", 99.160, 80.880], ["M9", 93.160, 68.880], ["M9", 93.160, 71.880], ["M9", 93.160, 74.880], ["M9", 93.160, 77.880], ["M9", 93.160, 80.880], ["M9", 87.160, 68.880], ["M9", 87.160, 71.880], ["M9", 87.160, 74.880], ["M9", 87.160, 77.880], ["M9", 87.160, 80.880], ["M9", 99.160, 118.880], ["M9", 99.160, 121.880], ["M9", 99.160, 124.880], ["M9", 99.160, 127.880], ["M9", 99.160, 130.880], ["M9", 93.160, 118.880], ["M9", 93.160, 121.880], ["M9", 93.160, 124.880], ["M9", 93.160, 127.880], ["M9", 93.160, 130.880], ["M9", 87.160, 118.880], ["M9", 87.160, 121.880], ["M9", 87.160, 124.880], ["M9", 87.160, 127.880], ["M9", 87.160, 130.880], ["M9", 99.160, 168.880], ["M9", 99.160, 171.880], ["M9", 99.160, 174.880], ["M9", 99.160, 177.880], ["M9", 99.160, 180.880], ["M9", 93.160, 168.880], ["M9", 93.160, 171.880], ["M9", 93.160, 174.880], ["M9", 93.160, 177.880], ["M9", 93.160, 180.880], ["M9", 87.160, 168.880], ["M9", 87.160, 171.880], ["M9", 87.160, 174.880], ["M9", 87.160, 177.880], ["M9", 87.160, 180.880], ["M9", 99.160, 218.880], ["M9", 99.160, 221.880], ["M9", 99.160, 224.880], ["M9", 99.160, 227.880], ["M9", 99.160, 230.880], ["M9", 93.160, 218.880], ["M9", 93.160, 221.880], ["M9", 93.160, 224.880], ["M9", 93.160, 227.880], ["M9", 93.160, 230.880], ["M9", 87.160, 218.880], ["M9", 87.160, 221.880], ["M9", 87.160, 224.880], ["M9", 87.160, 227.880], ["M9", 87.160, 230.880], ["M9", 99.160, 268.880], ["M9", 99.160, 271.880], ["M9", 99.160, 274.880], ["M9", 99.160, 277.880], ["M9", 99.160, 280.880], ["M9", 93.160, 268.880], ["M9", 93.160, 271.880], ["M9", 93.160, 274.880], ["M9", 93.160, 277.880], ["M9", 93.160, 280.880], ["M9", 87.160, 268.880], ["M9", 87.160, 271.880], ["M9", 87.160, 274.880], ["M9", 87.160, 277.880], ["M9", 87.160, 280.880], ["M9", 99.160, 318.880], ["M9", 99.160, 321.880], ["M9", 99.160, 324.880], ["M9", 99.160, 327.880], ["M9", 99.160, 330.880], ["M9", 93.160, 318.880], ["M9", 93.160, 321.880], ["M9", 93.160, 324.880], ["M9", 93.160, 327.880], ["M9", 93.160, 330.880], ["M9", 87.160, 318.880], ["M9", 87.160, 321.880], ["M9", 87.160, 324.880], ["M9", 87.160, 327.880], ["M9", 87.160, 330.880], ["M9", 123.160, 43.880], ["M9", 123.160, 46.880], ["M9", 123.160, 49.880], ["M9", 123.160, 52.880], ["M9", 123.160, 55.880], ["M9", 117.160, 43.880], ["M9", 117.160, 46.880], ["M9", 117.160, 49.880], ["M9", 117.160, 52.880], ["M9", 117.160, 55.880], ["M9", 111.160, 43.880], ["M9", 111.160, 46.880], ["M9", 111.160, 49.880], ["M9", 111.160, 52.880], ["M9", 111.160, 55.880], ["M9", 123.160, 93.880], ["M9", 123.160, 96.880], ["M9", 123.160, 99.880], ["M9", 123.160, 102.880], ["M9", 123.160, 105.880], ["M9", 117.160, 93.880], ["M9", 117.160, 96.880], ["M9", 117.160, 99.880], ["M9", 117.160, 102.880], ["M9", 117.160, 105.880], ["M9", 111.160, 93.880], ["M9", 111.160, 96.880], ["M9", 111.160, 99.880], ["M9", 111.160, 102.880], ["M9", 111.160, 105.880], ["M9", 123.160, 143.880], ["M9", 123.160, 146.880], ["M9", 123.160, 149.880], ["M9", 123.160, 152.880], ["M9", 123.160, 155.880], ["M9", 117.160, 143.880], ["M9", 117.160, 146.880], ["M9", 117.160, 149.880], ["M9", 117.160, 152.880], ["M9", 117.160, 155.880], ["M9", 111.160, 143.880], ["M9", 111.160, 146.880], ["M9", 111.160, 149.880], ["M9", 111.160, 152.880], ["M9", 111.160, 155.880], ["M9", 123.160, 193.880], ["M9", 123.160, 196.880], ["M9", 123.160, 199.880], ["M9", 123.160, 202.880], ["M9", 123.160, 205.880], ["M9", 117.160, 193.880], ["M9", 117.160, 196.880], ["M9", 117.160, 199.880], ["M9", 117.160, 202.880], ["M9", 117.160, 205.880], ["M9", 111.160, 193.880], ["M9", 111.160, 196.880], ["M9", 111.160, 199.880], ["M9", 111.160, 202.880], ["M9", 111.160, 205.880], ["M9", 123.160, 243.880], ["M9", 123.160, 246.880], ["M9", 123.160, 249.880], ["M9", 123.160, 252.880], ["M9", 123.160, 255.880], ["M9", 117.160, 243.880], ["M9", 117.160, 246.880], ["M9", 117.160, 249.880], ["M9", 117.160, 252.880], ["M9", 117.160, 255.880], ["M9", 111.160, 243.880], ["M9", 111.160, 246.880], ["M9", 111.160, 249.880], ["M9", 111.160, 252.880], ["M9", 111.160, 255.880], ["M9", 123.160, 293.880], ["M9", 123.160, 296.880], ["M9", 123.160, 299.880], ["M9", 123.160, 302.880], ["M9", 123.160, 305.880], ["M9", 117.160, 293.880], ["M9", 117.160, 296.880], ["M9", 117.160, 299.880], ["M9", 117.160, 302.880], ["M9", 117.160, 305.880], ["M9", 111.160, 293.880], ["M9", 111.160, 296.880], ["M9", 111.160, 299.880], ["M9", 111.160, 302.880], ["M9", 111.160, 305.880], ["M9", 123.160, 343.880], ["M9", 123.160, 346.880], ["M9", 123.160, 349.880], ["M9", 123.160, 352.880], ["M9", 123.160, 355.880], ["M9", 117.160, 343.880], ["M9", 117.160, 346.880], ["M9", 117.160, 349.880], ["M9", 117.160, 352.880], ["M9", 117.160, 355.880], ["M9", 111.160, 343.880], ["M9", 111.160, 346.880], ["M9", 111.160, 349.880], ["M9", 111.160, 352.880], ["M9", 111.160, 355.880]]
+sources.VDD = [["M9", 23.960, 18.880], ["M9", 23.960, 21.880], ["M9", 23.960, 24.880], ["M9", 23.960, 27.880], ["M9", 23.960, 30.880], ["M9", 17.960, 18.880], ["M9", 17.960, 21.880], ["M9", 17.960, 24.880], ["M9", 17.960, 27.880], ["M9", 17.960, 30.880], ["M9", 11.960, 18.880], ["M9", 11.960, 21.880], ["M9", 11.960, 24.880], ["M9", 11.960, 27.880], ["M9", 11.960, 30.880], ["M9", 23.960, 68.880], ["M9", 23.960, 71.880], ["M9", 23.960, 74.880], ["M9", 23.960, 77.880], ["M9", 23.960, 80.880], ["M9", 17.960, 68.880], ["M9", 17.960, 71.880], ["M9", 17.960, 74.880], ["M9", 17.960, 77.880], ["M9", 17.960, 80.880], ["M9", 11.960, 68.880], ["M9", 11.960, 71.880], ["M9", 11.960, 74.880], ["M9", 11.960, 77.880], ["M9", 11.960, 80.880], ["M9", 23.960, 118.880], ["M9", 23.960, 121.880], ["M9", 23.960, 124.880], ["M9", 23.960, 127.880], ["M9", 23.960, 130.880], ["M9", 17.960, 118.880], ["M9", 17.960, 121.880], ["M9", 17.960, 124.880], ["M9", 17.960, 127.880], ["M9", 17.960, 130.880], ["M9", 11.960, 118.880], ["M9", 11.960, 121.880], ["M9", 11.960, 124.880], ["M9", 11.960, 127.880], ["M9", 11.960, 130.880], ["M9", 23.960, 168.880], ["M9", 23.960, 171.880], ["M9", 23.960, 174.880], ["M9", 23.960, 177.880], ["M9", 23.960, 180.880], ["M9", 17.960, 168.880], ["M9", 17.960, 171.880], ["M9", 17.960, 174.880], ["M9", 17.960, 177.880], ["M9", 17.960, 180.880], ["M9", 11.960, 168.880], ["M9", 11.960, 171.880], ["M9", 11.960, 174.880], ["M9", 11.960, 177.880], ["M9", 11.960, 180.880], ["M9", 23.960, 218.880], ["M9", 23.960, 221.880], ["M9", 23.960, 224.880], ["M9", 23.960, 227.880], ["M9", 23.960, 230.880], ["M9", 17.960, 218.880], ["M9", 17.960, 221.880], ["M9", 17.960, 224.880], ["M9", 17.960, 227.880], ["M9", 17.960, 230.880], ["M9", 11.960, 218.880], ["M9", 11.960, 221.880], ["M9", 11.960, 224.880], ["M9", 11.960, 227.880], ["M9", 11.960, 230.880], ["M9", 23.960, 268.880], ["M9", 23.960, 271.880], ["M9", 23.960, 274.880], ["M9", 23.960, 277.880], ["M9", 23.960, 280.880], ["M9", 17.960, 268.880], ["M9", 17.960, 271.880], ["M9", 17.960, 274.880], ["M9", 17.960, 277.880], ["M9", 17.960, 280.880], ["M9", 11.960, 268.880], ["M9", 11.960, 271.880], ["M9", 11.960, 274.880], ["M9", 11.960, 277.880], ["M9", 11.960, 280.880], ["M9", 23.960, 318.880], ["M9", 23.960, 321.880], ["M9", 23.960, 324.880], ["M9", 23.960, 327.880], ["M9", 23.960, 330.880], ["M9", 17.960, 318.880], ["M9", 17.960, 321.880], ["M9", 17.960, 324.880], ["M9", 17.960, 327.880], ["M9", 17.960, 330.880], ["M9", 11.960, 318.880], ["M9", 11.960, 321.880], ["M9", 11.960, 324.880], ["M9", 11.960, 327.880], ["M9", 11.960, 330.880], ["M9", 47.960, 43.880], ["M9", 47.960, 46.880], ["M9", 47.960, 49.880], ["M9", 47.960, 52.880], ["M9", 47.960, 55.880], ["M9", 41.960, 43.880], ["M9", 41.960, 46.880], ["M9", 41.960, 49.880], ["M9", 41.960, 52.880], ["M9", 41.960, 55.880], ["M9", 35.960, 43.880], ["M9", 35.960, 46.880], ["M9", 35.960, 49.880], ["M9", 35.960, 52.880], ["M9", 35.960, 55.880], ["M9", 47.960, 93.880], ["M9", 47.960, 96.880], ["M9", 47.960, 99.880], ["M9", 47.960, 102.880], ["M9", 47.960, 105.880], ["M9", 41.960, 93.880], ["M9", 41.960, 96.880], ["M9", 41.960, 99.880], ["M9", 41.960, 102.880], ["M9", 41.960, 105.880], ["M9", 35.960, 93.880], ["M9", 35.960, 96.880], ["M9", 35.960, 99.880], ["M9", 35.960, 102.880], ["M9", 35.960, 105.880], ["M9", 47.960, 143.880], ["M9", 47.960, 146.880], ["M9", 47.960, 149.880], ["M9", 47.960, 152.880], ["M9", 47.960, 155.880], ["M9", 41.960, 143.880], ["M9", 41.960, 146.880], ["M9", 41.960, 149.880], ["M9", 41.960, 152.880], ["M9", 41.960, 155.880], ["M9", 35.960, 143.880], ["M9", 35.960, 146.880], ["M9", 35.960, 149.880], ["M9", 35.960, 152.880], ["M9", 35.960, 155.880], ["M9", 47.960, 193.880], ["M9", 47.960, 196.880], ["M9", 47.960, 199.880], ["M9", 47.960, 202.880], ["M9", 47.960, 205.880], ["M9", 41.960, 193.880], ["M9", 41.960, 196.880], ["M9", 41.960, 199.880], ["M9", 41.960, 202.880], ["M9", 41.960, 205.880], ["M9", 35.960, 193.880], ["M9", 35.960, 196.880], ["M9", 35.960, 199.880], ["M9", 35.960, 202.880], ["M9", 35.960, 205.880], ["M9", 47.960, 243.880], ["M9", 47.960, 246.880], ["M9", 47.960, 249.880], ["M9", 47.960, 252.880], ["M9", 47.960, 255.880], ["M9", 41.960, 243.880], ["M9", 41.960, 246.880], ["M9", 41.960, 249.880], ["M9", 41.960, 252.880], ["M9", 41.960, 255.880], ["M9", 35.960, 243.880], ["M9", 35.960, 246.880], ["M9", 35.960, 249.880], ["M9", 35.960, 252.880], ["M9", 35.960, 255.880], ["M9", 47.960, 293.880], ["M9", 47.960, 296.880], ["M9", 47.960, 299.880], ["M9", 47.960, 302.880], ["M9", 47.960, 305.880], ["M9", 41.960, 293.880], ["M9", 41.960, 296.880], ["M9", 41.960, 299.880], ["M9", 41.960, 302.880], ["M9", 41.960, 305.880], ["M9", 35.960, 293.880], ["M9", 35.960, 296.880], ["M9", 35.960, 299.880], ["M9", 35.960, 302.880], ["M9", 35.960, 305.880], ["M9", 47.960, 343.880], ["M9", 47.960, 346.880], ["M9", 47.960, 349.880], ["M9", 47.960, 352.880], ["M9", 47.960, 355.880], ["M9", 41.960, 343.880], ["M9", 41.960, 346.880], ["M9", 41.960, 349.880], ["M9", 41.960, 352.880], ["M9", 41.960, 355.880], ["M9", 35.960, 343.880], ["M9", 35.960, 346.880], ["M9", 35.960, 349.880], ["M9", 35.960, 352.880], ["M9", 35.960, 355.880], ["M9", 71.960, 18.880], ["M9", 71.960, 21.880], ["M9", 71.960, 24.880], ["M9", 71.960, 27.880], ["M9", 71.960, 30.880], ["M9", 65.960, 18.880], ["M9", 65.960, 21.880], ["M9", 65.960, 24.880], ["M9", 65.960, 27.880], ["M9", 65.960, 30.880], ["M9", 59.960, 18.880], ["M9", 59.960, 21.880], ["M9", 59.960, 24.880], ["M9", 59.960, 27.880], ["M9", 59.960, 30.880], ["M9", 71.960, 68.880], ["M9", 71.960, 71.880], ["M9", 71.960, 74.880], ["M9", 71.960, 77.880], ["M9", 71.960, 80.880], ["M9", 65.960, 68.880], ["M9", 65.960, 71.880], ["M9", 65.960, 74.880], ["M9", 65.960, 77.880], ["M9", 65.960, 80.880], ["M9", 59.960, 68.880], ["M9", 59.960, 71.880], ["M9", 59.960, 74.880], ["M9", 59.960, 77.880], ["M9", 59.960, 80.880], ["M9", 71.960, 118.880], ["M9", 71.960, 121.880], ["M9", 71.960, 124.880], ["M9", 71.960, 127.880], ["M9", 71.960, 130.880], ["M9", 65.960, 118.880], ["M9", 65.960, 121.880], ["M9", 65.960, 124.880], ["M9", 65.960, 127.880], ["M9", 65.960, 130.880], ["M9", 59.960, 118.880], ["M9", 59.960, 121.880], ["M9", 59.960, 124.880], ["M9", 59.960, 127.880], ["M9", 59.960, 130.880], ["M9", 71.960, 168.880], ["M9", 71.960, 171.880], ["M9", 71.960, 174.880], ["M9", 71.960, 177.880], ["M9", 71.960, 180.880], ["M9", 65.960, 168.880], ["M9", 65.960, 171.880], ["M9", 65.960, 174.880], ["M9", 65.960, 177.880], ["M9", 65.960, 180.880], ["M9", 59.960, 168.880], ["M9", 59.960, 171.880], ["M9", 59.960, 174.880], ["M9", 59.960, 177.880], ["M9", 59.960, 180.880], ["M9", 71.960, 218.880], ["M9", 71.960, 221.880], ["M9", 71.960, 224.880], ["M9", 71.960, 227.880], ["M9", 71.960, 230.880], ["M9", 65.960, 218.880], ["M9", 65.960, 221.880], ["M9", 65.960, 224.880], ["M9", 65.960, 227.880], ["M9", 65.960, 230.880], ["M9", 59.960, 218.880], ["M9", 59.960, 221.880], ["M9", 59.960, 224.880], ["M9", 59.960, 227.880], ["M9", 59.960, 230.880], ["M9", 71.960, 268.880], ["M9", 71.960, 271.880], ["M9", 71.960, 274.880], ["M9", 71.960, 277.880], ["M9", 71.960, 280.880], ["M9", 65.960, 268.880], ["M9", 65.960, 271.880], ["M9", 65.960, 274.880], ["M9", 65.960, 277.880], ["M9", 65.960, 280.880], ["M9", 59.960, 268.880], ["M9", 59.960, 271.880], ["M9", 59.960, 274.880], ["M9", 59.960, 277.880], ["M9", 59.960, 280.880], ["M9", 71.960, 318.880], ["M9", 71.960, 321.880], ["M9", 71.960, 324.880], ["M9", 71.960, 327.880], ["M9", 71.960, 330.880], ["M9", 65.960, 318.880], ["M9", 65.960, 321.880], ["M9", 65.960, 324.880], ["M9", 65.960, 327.880], ["M9", 65.960, 330.880], ["M9", 59.960, 318.880], ["M9", 59.960, 321.880], ["M9", 59.960, 324.880], ["M9", 59.960, 327.880], ["M9", 59.960, 330.880], ["M9", 95.960, 43.880], ["M9", 95.960, 46.880], ["M9", 95.960, 49.880], ["M9", 95.960, 52.880], ["M9", 95.960, 55.880], ["M9", 89.960, 43.880], ["M9", 89.960, 46.880], ["M9", 89.960, 49.880], ["M9", 89.960, 52.880], ["M9", 89.960, 55.880], ["M9", 95.960, 93.880], ["M9", 95.960, 96.880], ["M9", 95.960, 99.880], ["M9", 95.960, 102.880], ["M9", 95.960, 105.880], ["M9", 89.960, 93.880], ["M9", 89.960, 96.880], ["M9", 89.960, 99.880], ["M9", 89.960, 102.880], ["M9", 89.960, 105.880], ["M9", 95.960, 143.880], ["M9", 95.960, 146.880], ["M9", 95.960, 149.880], ["M9", 95.960, 152.880], ["M9", 95.960, 155.880], ["M9", 89.960, 143.880], ["M9", 89.960, 146.880], ["M9", 89.960, 149.880], ["M9", 89.960, 152.880], ["M9", 89.960, 155.880], ["M9", 95.960, 193.880], ["M9", 95.960, 196.880], ["M9", 95.960, 199.880], ["M9", 95.960, 202.880], ["M9", 95.960, 205.880], ["M9", 89.960, 193.880], ["M9", 89.960, 196.880], ["M9", 89.960, 199.880], ["M9", 89.960, 202.880], ["M9", 89.960, 205.880], ["M9", 95.960, 243.880], ["M9", 95.960, 246.880], ["M9", 95.960, 249.880], ["M9", 95.960, 252.880], ["M9", 95.960, 255.880], ["M9", 89.960, 243.880], ["M9", 89.960, 246.880], ["M9", 89.960, 249.880], ["M9", 89.960, 252.880], ["M9", 89.960, 255.880], ["M9", 95.960, 293.880], ["M9", 95.960, 296.880], ["M9", 95.960, 299.880], ["M9", 95.960, 302.880], ["M9", 95.960, 305.880], ["M9", 89.960, 293.880], ["M9", 89.960, 296.880], ["M9", 89.960, 299.880], ["M9", 89.960, 302.880], ["M9", 89.960, 305.880], ["M9", 95.960, 343.880], ["M9", 95.960, 346.880], ["M9", 95.960, 349.880], ["M9", 95.960, 352.880], ["M9", 95.960, 355.880], ["M9", 89.960, 343.880], ["M9", 89.960, 346.880], ["M9", 89.960, 349.880], ["M9", 89.960, 352.880], ["M9", 89.960, 355.880], ["M9", 119.960, 18.880], ["M9", 119.960, 21.880], ["M9", 119.960, 24.880], ["M9", 119.960, 27.880], ["M9", 119.960, 30.880], ["M9", 113.960, 18.880], ["M9", 113.960, 21.880], ["M9", 113.960, 24.880], ["M9", 113.960, 27.880], ["M9", 113.960, 30.880], ["M9", 119.960, 68.880], ["M9", 119.960, 71.880], ["M9", 119.960, 74.880], ["M9", 119.960, 77.880], ["M9", 119.960, 80.880], ["M9", 113.960, 68.880], ["M9", 113.960, 71.880], ["M9", 113.960, 74.880], ["M9", 113.960, 77.880], ["M9", 113.960, 80.880], ["M9", 119.960, 118.880], ["M9", 119.960, 121.880], ["M9", 119.960, 124.880], ["M9", 119.960, 127.880], ["M9", 119.960, 130.880], ["M9", 113.960, 118.880], ["M9", 113.960, 121.880], ["M9", 113.960, 124.880], ["M9", 113.960, 127.880], ["M9", 113.960, 130.880], ["M9", 119.960, 168.880], ["M9", 119.960, 171.880], ["M9", 119.960, 174.880], ["M9", 119.960, 177.880], ["M9", 119.960, 180.880], ["M9", 113.960, 168.880], ["M9", 113.960, 171.880], ["M9", 113.960, 174.880], ["M9", 113.960, 177.880], ["M9", 113.960, 180.880], ["M9", 119.960, 218.880], ["M9", 119.960, 221.880], ["M9", 119.960, 224.880], ["M9", 119.960, 227.880], ["M9", 119.960, 230.880], ["M9", 113.960, 218.880], ["M9", 113.960, 221.880], ["M9", 113.960, 224.880], ["M9", 113.960, 227.880], ["M9", 113.960, 230.880], ["M9", 119.960, 268.880], ["M9", 119.960, 271.880], ["M9", 119.960, 274.880], ["M9", 119.960, 277.880], ["M9", 119.960, 280.880], ["M9", 113.960, 268.880], ["M9", 113.960, 271.880], ["M9", 113.960, 274.880], ["M9", 113.960, 277.880], ["M9", 113.960, 280.880], ["M9", 119.960, 318.880], ["M9", 119.960, 321.880], ["M9", 119.960, 324.880], ["M9", 119.960, 327.880], ["M9", 119.960, 330.880], ["M9", 113.960, 318.880], ["M9", 113.960, 321.880], ["M9", 113.960, 324.880], ["M9", 113.960, 327.880], ["M9", 113.960, 330.880]]
+sources.VSS = [["M9", 20.960, 43.880], ["M9", 20.960, 46.880], ["M9", 20.960, 49.880], ["M9", 20.960, 52.880], ["M9", 20.960, 55.880], ["M9", 14.960, 43.880], ["M9", 14.960, 46.880], ["M9", 14.960, 49.880], ["M9", 14.960, 52.880], ["M9", 14.960, 55.880], ["M9", 20.960, 93.880], ["M9", 20.960, 96.880], ["M9", 20.960, 99.880], ["M9", 20.960, 102.880], ["M9", 20.960, 105.880], ["M9", 14.960, 93.880], ["M9", 14.960, 96.880], ["M9", 14.960, 99.880], ["M9", 14.960, 102.880], ["M9", 14.960, 105.880], ["M9", 20.960, 143.880], ["M9", 20.960, 146.880], ["M9", 20.960, 149.880], ["M9", 20.960, 152.880], ["M9", 20.960, 155.880], ["M9", 14.960, 143.880], ["M9", 14.960, 146.880], ["M9", 14.960, 149.880], ["M9", 14.960, 152.880], ["M9", 14.960, 155.880], ["M9", 20.960, 193.880], ["M9", 20.960, 196.880], ["M9", 20.960, 199.880], ["M9", 20.960, 202.880], ["M9", 20.960, 205.880], ["M9", 14.960, 193.880], ["M9", 14.960, 196.880], ["M9", 14.960, 199.880], ["M9", 14.960, 202.880], ["M9", 14.960, 205.880], ["M9", 20.960, 243.880], ["M9", 20.960, 246.880], ["M9", 20.960, 249.880], ["M9", 20.960, 252.880], ["M9", 20.960, 255.880], ["M9", 14.960, 243.880], ["M9", 14.960, 246.880], ["M9", 14.960, 249.880], ["M9", 14.960, 252.880], ["M9", 14.960, 255.880], ["M9", 20.960, 293.880], ["M9", 20.960, 296.880], ["M9", 20.960, 299.880], ["M9", 20.960, 302.880], ["M9", 20.960, 305.880], ["M9", 14.960, 293.880], ["M9", 14.960, 296.880], ["M9", 14.960, 299.880], ["M9", 14.960, 302.880], ["M9", 14.960, 305.880], ["M9", 20.960, 343.880], ["M9", 20.960, 346.880], ["M9", 20.960, 349.880], ["M9", 20.960, 352.880], ["M9", 20.960, 355.880], ["M9", 14.960, 343.880], ["M9", 14.960, 346.880], ["M9", 14.960, 349.880], ["M9", 14.960, 352.880], ["M9", 14.960, 355.880], ["M9", 44.960, 18.880], ["M9", 44.960, 21.880], ["M9", 44.960, 24.880], ["M9", 44.960, 27.880], ["M9", 44.960, 30.880], ["M9", 38.960, 18.880], ["M9", 38.960, 21.880], ["M9", 38.960, 24.880], ["M9", 38.960, 27.880], ["M9", 38.960, 30.880], ["M9", 44.960, 68.880], ["M9", 44.960, 71.880], ["M9", 44.960, 74.880], ["M9", 44.960, 77.880], ["M9", 44.960, 80.880], ["M9", 38.960, 68.880], ["M9", 38.960, 71.880], ["M9", 38.960, 74.880], ["M9", 38.960, 77.880], ["M9", 38.960, 80.880], ["M9", 44.960, 118.880], ["M9", 44.960, 121.880], ["M9", 44.960, 124.880], ["M9", 44.960, 127.880], ["M9", 44.960, 130.880], ["M9", 38.960, 118.880], ["M9", 38.960, 121.880], ["M9", 38.960, 124.880], ["M9", 38.960, 127.880], ["M9", 38.960, 130.880], ["M9", 44.960, 168.880], ["M9", 44.960, 171.880], ["M9", 44.960, 174.880], ["M9", 44.960, 177.880], ["M9", 44.960, 180.880], ["M9", 38.960, 168.880], ["M9", 38.960, 171.880], ["M9", 38.960, 174.880], ["M9", 38.960, 177.880], ["M9", 38.960, 180.880], ["M9", 44.960, 218.880], ["M9", 44.960, 221.880], ["M9", 44.960, 224.880], ["M9", 44.960, 227.880], ["M9", 44.960, 230.880], ["M9", 38.960, 218.880], ["M9", 38.960, 221.880], ["M9", 38.960, 224.880], ["M9", 38.960, 227.880], ["M9", 38.960, 230.880], ["M9", 44.960, 268.880], ["M9", 44.960, 271.880], ["M9", 44.960, 274.880], ["M9", 44.960, 277.880], ["M9", 44.960, 280.880], ["M9", 38.960, 268.880], ["M9", 38.960, 271.880], ["M9", 38.960, 274.880], ["M9", 38.960, 277.880], ["M9", 38.960, 280.880], ["M9", 44.960, 318.880], ["M9", 44.960, 321.880], ["M9", 44.960, 324.880], ["M9", 44.960, 327.880], ["M9", 44.960, 330.880], ["M9", 38.960, 318.880], ["M9", 38.960, 321.880], ["M9", 38.960, 324.880], ["M9", 38.960, 327.880], ["M9", 38.960, 330.880], ["M9", 74.960, 43.880], ["M9", 74.960, 46.880], ["M9", 74.960, 49.880], ["M9", 74.960, 52.880], ["M9", 74.960, 55.880], ["M9", 68.960, 43.880], ["M9", 68.960, 46.880], ["M9", 68.960, 49.880], ["M9", 68.960, 52.880], ["M9", 68.960, 55.880], ["M9", 62.960, 43.880], ["M9", 62.960, 46.880], ["M9", 62.960, 49.880], ["M9", 62.960, 52.880], ["M9", 62.960, 55.880], ["M9", 74.960, 93.880], ["M9", 74.960, 96.880], ["M9", 74.960, 99.880], ["M9", 74.960, 102.880], ["M9", 74.960, 105.880], ["M9", 68.960, 93.880], ["M9", 68.960, 96.880], ["M9", 68.960, 99.880], ["M9", 68.960, 102.880], ["M9", 68.960, 105.880], ["M9", 62.960, 93.880], ["M9", 62.960, 96.880], ["M9", 62.960, 99.880], ["M9", 62.960, 102.880], ["M9", 62.960, 105.880], ["M9", 74.960, 143.880], ["M9", 74.960, 146.880], ["M9", 74.960, 149.880], ["M9", 74.960, 152.880], ["M9", 74.960, 155.880], ["M9", 68.960, 143.880], ["M9", 68.960, 146.880], ["M9", 68.960, 149.880], ["M9", 68.960, 152.880], ["M9", 68.960, 155.880], ["M9", 62.960, 143.880], ["M9", 62.960, 146.880], ["M9", 62.960, 149.880], ["M9", 62.960, 152.880], ["M9", 62.960, 155.880], ["M9", 74.960, 193.880], ["M9", 74.960, 196.880], ["M9", 74.960, 199.880], ["M9", 74.960, 202.880], ["M9", 74.960, 205.880], ["M9", 68.960, 193.880], ["M9", 68.960, 196.880], ["M9", 68.960, 199.880], ["M9", 68.960, 202.880], ["M9", 68.960, 205.880], ["M9", 62.960, 193.880], ["M9", 62.960, 196.880], ["M9", 62.960, 199.880], ["M9", 62.960, 202.880], ["M9", 62.960, 205.880], ["M9", 74.960, 243.880], ["M9", 74.960, 246.880], ["M9", 74.960, 249.880], ["M9", 74.960, 252.880], ["M9", 74.960, 255.880], ["M9", 68.960, 243.880], ["M9", 68.960, 246.880], ["M9", 68.960, 249.880], ["M9", 68.960, 252.880], ["M9", 68.960, 255.880], ["M9", 62.960, 243.880], ["M9", 62.960, 246.880], ["M9", 62.960, 249.880], ["M9", 62.960, 252.880], ["M9", 62.960, 255.880], ["M9", 74.960, 293.880], ["M9", 74.960, 296.880], ["M9", 74.960, 299.880], ["M9", 74.960, 302.880], ["M9", 74.960, 305.880], ["M9", 68.960, 293.880], ["M9", 68.960, 296.880], ["M9", 68.960, 299.880], ["M9", 68.960, 302.880], ["M9", 68.960, 305.880], ["M9", 62.960, 293.880], ["M9", 62.960, 296.880], ["M9", 62.960, 299.880], ["M9", 62.960, 302.880], ["M9", 62.960, 305.880], ["M9", 74.960, 343.880], ["M9", 74.960, 346.880], ["M9", 74.960, 349.880], ["M9", 74.960, 352.880], ["M9", 74.960, 355.880], ["M9", 68.960, 343.880], ["M9", 68.960, 346.880], ["M9", 68.960, 349.880], ["M9", 68.960, 352.880], ["M9", 68.960, 355.880], ["M9", 62.960, 343.880], ["M9", 62.960, 346.880], ["M9", 62.960, 349.880], ["M9", 62.960, 352.880], ["M9", 62.960, 355.880], ["M9", 98.960, 18.880], ["M9", 98.960, 21.880], ["M9", 98.960, 24.880], ["M9", 98.960, 27.880], ["M9", 98.960, 30.880], ["M9", 92.960, 18.880], ["M9", 92.960, 21.880], ["M9", 92.960, 24.880], ["M9", 92.960, 27.880], ["M9", 92.960, 30.880], ["M9", 86.960, 18.880], ["M9", 86.960, 21.880], ["M9", 86.960, 24.880], ["M9", 86.960, 27.880], ["M9", 86.960, 30.880], ["M9", 98.960, 68.880], ["M9", 98.960, 71.880], ["M9", 98.960, 74.880], ["M9", 98.960, 77.880], ["M9", 98.960, 80.880], ["M9", 92.960, 68.880], ["M9", 92.960, 71.880], ["M9", 92.960, 74.880], ["M9", 92.960, 77.880], ["M9", 92.960, 80.880], ["M9", 86.960, 68.880], ["M9", 86.960, 71.880], ["M9", 86.960, 74.880], ["M9", 86.960, 77.880], ["M9", 86.960, 80.880], ["M9", 98.960, 118.880], ["M9", 98.960, 121.880], ["M9", 98.960, 124.880], ["M9", 98.960, 127.880], ["M9", 98.960, 130.880], ["M9", 92.960, 118.880], ["M9", 92.960, 121.880], ["M9", 92.960, 124.880], ["M9", 92.960, 127.880], ["M9", 92.960, 130.880], ["M9", 86.960, 118.880], ["M9", 86.960, 121.880], ["M9", 86.960, 124.880], ["M9", 86.960, 127.880], ["M9", 86.960, 130.880], ["M9", 98.960, 168.880], ["M9", 98.960, 171.880], ["M9", 98.960, 174.880], ["M9", 98.960, 177.880], ["M9", 98.960, 180.880], ["M9", 92.960, 168.880], ["M9", 92.960, 171.880], ["M9", 92.960, 174.880], ["M9", 92.960, 177.880], ["M9", 92.960, 180.880], ["M9", 86.960, 168.880], ["M9", 86.960, 171.880], ["M9", 86.960, 174.880], ["M9", 86.960, 177.880], ["M9", 86.960, 180.880], ["M9", 98.960, 218.880], ["M9", 98.960, 221.880], ["M9", 98.960, 224.880], ["M9", 98.960, 227.880], ["M9", 98.960, 230.880], ["M9", 92.960, 218.880], ["M9", 92.960, 221.880], ["M9", 92.960, 224.880], ["M9", 92.960, 227.880], ["M9", 92.960, 230.880], ["M9", 86.960, 218.880], ["M9", 86.960, 221.880], ["M9", 86.960, 224.880], ["M9", 86.960, 227.880], ["M9", 86.960, 230.880], ["M9", 98.960, 268.880], ["M9", 98.960, 271.880], ["M9", 98.960, 274.880], ["M9", 98.960, 277.880], ["M9", 98.960, 280.880], ["M9", 92.960, 268.880], ["M9", 92.960, 271.880], ["M9", 92.960, 274.880], ["M9", 92.960, 277.880], ["M9", 92.960, 280.880], ["M9", 86.960, 268.880], ["M9", 86.960, 271.880], ["M9", 86.960, 274.880], ["M9", 86.960, 277.880], ["M9", 86.960, 280.880], ["M9", 98.960, 318.880], ["M9", 98.960, 321.880], ["M9", 98.960, 324.880], ["M9", 98.960, 327.880], ["M9", 98.960, 330.880], ["M9", 92.960, 318.880], ["M9", 92.960, 321.880], ["M9", 92.960, 324.880], ["M9", 92.960, 327.880], ["M9", 92.960, 330.880], ["M9", 86.960, 318.880], ["M9", 86.960, 321.880], ["M9", 86.960, 324.880], ["M9", 86.960, 327.880], ["M9", 86.960, 330.880], ["M9", 122.960, 43.880], ["M9", 122.960, 46.880], ["M9", 122.960, 49.880], ["M9", 122.960, 52.880], ["M9", 122.960, 55.880], ["M9", 116.960, 43.880], ["M9", 116.960, 46.880], ["M9", 116.960, 49.880], ["M9", 116.960, 52.880], ["M9", 116.960, 55.880], ["M9", 110.960, 43.880], ["M9", 110.960, 46.880], ["M9", 110.960, 49.880], ["M9", 110.960, 52.880], ["M9", 110.960, 55.880], ["M9", 122.960, 93.880], ["M9", 122.960, 96.880], ["M9", 122.960, 99.880], ["M9", 122.960, 102.880], ["M9", 122.960, 105.880], ["M9", 116.960, 93.880], ["M9", 116.960, 96.880], ["M9", 116.960, 99.880], ["M9", 116.960, 102.880], ["M9", 116.960, 105.880], ["M9", 110.960, 93.880], ["M9", 110.960, 96.880], ["M9", 110.960, 99.880], ["M9", 110.960, 102.880], ["M9", 110.960, 105.880], ["M9", 122.960, 143.880], ["M9", 122.960, 146.880], ["M9", 122.960, 149.880], ["M9", 122.960, 152.880], ["M9", 122.960, 155.880], ["M9", 116.960, 143.880], ["M9", 116.960, 146.880], ["M9", 116.960, 149.880], ["M9", 116.960, 152.880], ["M9", 116.960, 155.880], ["M9", 110.960, 143.880], ["M9", 110.960, 146.880], ["M9", 110.960, 149.880], ["M9", 110.960, 152.880], ["M9", 110.960, 155.880], ["M9", 122.960, 193.880], ["M9", 122.960, 196.880], ["M9", 122.960, 199.880], ["M9", 122.960, 202.880], ["M9", 122.960, 205.880], ["M9", 116.960, 193.880], ["M9", 116.960, 196.880], ["M9", 116.960, 199.880], ["M9", 116.960, 202.880], ["M9", 116.960, 205.880], ["M9", 110.960, 193.880], ["M9", 110.960, 196.880], ["M9", 110.960, 199.880], ["M9", 110.960, 202.880], ["M9", 110.960, 205.880], ["M9", 122.960, 243.880], ["M9", 122.960, 246.880], ["M9", 122.960, 249.880], ["M9", 122.960, 252.880], ["M9", 122.960, 255.880], ["M9", 116.960, 243.880], ["M9", 116.960, 246.880], ["M9", 116.960, 249.880], ["M9", 116.960, 252.880], ["M9", 116.960, 255.880], ["M9", 110.960, 243.880], ["M9", 110.960, 246.880], ["M9", 110.960, 249.880], ["M9", 110.960, 252.880], ["M9", 110.960, 255.880], ["M9", 122.960, 293.880], ["M9", 122.960, 296.880], ["M9", 122.960, 299.880], ["M9", 122.960, 302.880], ["M9", 122.960, 305.880], ["M9", 116.960, 293.880], ["M9", 116.960, 296.880], ["M9", 116.960, 299.880], ["M9", 116.960, 302.880], ["M9", 116.960, 305.880], ["M9", 110.960, 293.880], ["M9", 110.960, 296.880], ["M9", 110.960, 299.880], ["M9", 110.960, 302.880], ["M9", 110.960, 305.880], ["M9", 122.960, 343.880], ["M9", 122.960, 346.880], ["M9", 122.960, 349.880], ["M9", 122.960, 352.880], ["M9", 122.960, 355.880], ["M9", 116.960, 343.880], ["M9", 116.960, 346.880], ["M9", 116.960, 349.880], ["M9", 116.960, 352.880], ["M9", 116.960, 355.880], ["M9", 110.960, 343.880], ["M9", 110.960, 346.880], ["M9", 110.960, 349.880], ["M9", 110.960, 352.880], ["M9", 110.960, 355.880]]
 
 [[macro]]
 name = "fakeregfile_64x64"
