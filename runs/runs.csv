@@ -44,3 +44,7 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 33,helenium,64,final,59753,32174,0.66,0.020,0.000,0.006,137,0,trial 10: trial 7 with register-file pins between M5 tracks; routed clean; electrical fails on scan_mode slew
 34,helenium,64,final,60990,32144,0.66,0.038,0.000,0.010,134,0,trial 11 (chosen): trial 10 with scan_mode buffered by a trunk; routed clean
 35,helenium,64,sign-off,60990,32144,0.66,0.041,0.000,0.010,,,slack and electrical only: SIGNOFF PARTIAL with both passed; trial 11 of the full-height floorplan
+36,helenium,64,sign-off,,,,,,,,,ir only: FAIL 2.245% VDD and 2.209% VSS against the 2% share; register files in the die's corners; layout of a350847
+37,helenium,64,sign-off,,,,,,,,,ir only: PASS 1.628% VDD and 1.706% VSS; 2 um M8 and M9 straps and M5 straps of their own over the register files; layout of c1eec90
+38,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS: 27 passed; clean make signoff of c1eec90; mutants 29 of 30 (26 survives)
+39,helenium,64,sign-off,60195,31865,0.66,0.085,0.000,0.009,,0,SIGNOFF PASS: 29 passed; clean make signoff of c1eec90; die 135.86 x 374.76 (2.76); IR 1.63% VDD and 1.71% VSS

@@ -26,7 +26,10 @@ def windows_of(run, columns, rows):
             box = top.dbbox_per_layer(index)
             if box.empty() or box == top.dbbox():
                 continue
-            window = box if window is None else window & box
+            # a layer whose shapes only touch the window's edge is skipped
+            overlap = box if window is None else window & box
+            if not overlap.empty():
+                window = overlap
         if window is None or window.empty():
             raise ValueError(f"{clip}: no window found")
         centre = window.center()
