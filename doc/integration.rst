@@ -2,19 +2,24 @@ Helenium-SBC integration notes
 ==============================
 
 Helenium-SBC is placed on the home die as one hard block, ``helenium``, of
-148.176 by 378.540 um. Its west edge faces the home agent, its east edge the
+135.864 by 374.760 um. Its west edge faces the home agent, its east edge the
 four die-to-die adapters and its north edge the AXI4-Lite fabric. Inside, four
 copies of the link-port partition ``helenium_port`` stand in a column against
-the north-east corner, and the top's logic and its 14 register files fill a
-strip on the west. Ports, formats and the rules that hold at them are
-specified in the interface document (Helenium-SBC interface).
+the north-east corner. The top's logic and ten of its 14 register files fill
+a strip on the west, and the data buffer's four register files stand in a
+row along the south edge, below the column. Ports, formats and the rules that
+hold at them are specified in the interface document (Helenium-SBC
+interface).
 
-Figures name their source. Sign-off figures come from run 22 (partition) and
-run 23 (top) of ``runs/runs.csv``. Clock tree figures come from the clock
-report of the same layouts (``make check-clocks``, SS, extracted by the
-layout flow). Clock arrivals at the partition pins were measured on those
-layouts in the constraint sessions of ``make handoff`` (logs under
-``build/handoff_work/``). Figures that rest on the typical-only register-file
+Figures name their source. Every figure of the final layouts comes from the
+clean ``make signoff`` of commit ``c1eec90``. Sign-off figures are those of
+its whole runs, run 38 (partition) and run 39 (top) of the run table, both
+of which passed. Of the project's own checks that ran after them, flat
+timing and the regional gate enable report failed (see Open items).
+Clock tree figures come from the clock report of the same layouts
+(``make check-clocks``, SS, extracted by the layout flow) and from the trunk
+plan of that ``make signoff`` (``make trunk-plan``, described in
+Helenium-SBC clocking). Figures that rest on the typical-only register-file
 model are marked as estimates.
 
 Outline
@@ -23,113 +28,143 @@ Outline
 ============================= =========================================== ==========
 Item                          Value                                       Source
 ============================= =========================================== ==========
-die                           148.176 x 378.540 um, 56,090 um2            run 23
-core                          143.856 x 374.220 um, margins of 2.16 um    run 23
-placement grid                sites of 0.054 um, rows of 0.27 um          run 23
-partition ``helenium_port``   71.280 um square, four copies, orientation  run 22,
-                              N, lower-left corners at x 68.256 and y     run 23
-                              305.136, 223.056, 140.976 and 58.896
+die                           135.864 x 374.760 um, 50,916 um2            run 39
+core                          131.544 x 370.440 um, margins of 2.16 um    run 39
+placement grid                sites of 0.054 um, rows of 0.27 um          run 39
+partition ``helenium_port``   71.280 um square, four copies, orientation  run 38,
+                              N, lower-left corners at x 55.944 and y     run 39
+                              301.344, 218.160, 135.024 and 51.840
                               (``u_port0`` to ``u_port3``)
-channels between partitions   10.8 um                                     run 23
-register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 23
+channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 39
+                              the partitions are snapped to the rows
+register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 39
                               and four ``fakeregfile_128x64``
                               (8.36 x 33.6 um), halos of 2 um
 ============================= =========================================== ==========
 
-The outline is 2.56 times as tall as wide. The plan (Helenium-SBC design
+The outline is 2.76 times as tall as wide. The plan (Helenium-SBC design
 specification, Sizes as built) derives it from the partitions.
+
+The register files are fixed where the table gives, with orientations as in
+DEF (``FN`` is mirrored about the vertical axis). Each scoreboard's two banks
+stand level with the partition that it serves, at the east side of the
+strip.
+
+============================================== ======= ====================== ======
+Register file                                  Cell    Lower left, um         Orient
+============================================== ======= ====================== ======
+``u_intake.g_bank[0].u_ram.u_macro``           64x64   4.266, 342.672         FN
+``u_intake.g_bank[1].u_ram.u_macro``           64x64   4.266, 310.512         FN
+``g_scoreboard[0].u_scoreboard``, banks 0, 1   64x64   36.072, 307.008 and    N
+                                                       338.880
+``g_scoreboard[1].u_scoreboard``, banks 0, 1   64x64   36.072, 223.872 and    N
+                                                       255.696
+``g_scoreboard[2].u_scoreboard``, banks 0, 1   64x64   36.072, 140.688 and    N
+                                                       172.560
+``g_scoreboard[3].u_scoreboard``, banks 0, 1   64x64   36.072, 57.552 and     N
+                                                       89.376
+``u_databuf.u_ram0.u_macro``                   128x64  25.002, 4.080          FN
+``u_databuf.u_ram1.u_macro`` to ``u_ram3``     128x64  57.672, 90.504 and     N
+                                                       123.336, all at 4.080
+============================================== ======= ====================== ======
 
 Pins
 ----
 
 Every signal pin lies on the outline. The table is the output of
-``scripts/pin_map.py`` on the top's abstract LEF written by ``make handoff``
-(``make pin-map`` prints it again). Positions run along the edge from the
-south-west corner, as y on the west and east edges and as x on the north
-edge. No pin lies on the south edge.
+``scripts/pin_map.py`` on an abstract LEF of the top, written from the
+sign-off database of run 39 by the same script that ``make handoff`` runs
+for the hand-off LEF (``scripts/top_lef.tcl``). ``make pin-map``, which reads
+the hand-off LEF, was not run, because ``make handoff`` was not run on the
+final layouts. Positions run along the edge from the south-west corner, as y
+on the west and east edges and as x on the north edge. No pin lies on the
+south edge.
 
 ===== ================== === ===== ===== ======== =======
 Edge  Port               Dir Width Layer From, um To, um
 ===== ================== === ===== ===== ======== =======
-west  ``req_valid``      in  1     M4    301.836  301.836
-west  ``req_ready``      out 1     M4    301.740  301.740
-west  ``req_data``       in  128   M4    289.452  301.644
-west  ``rst_n``          in  1     M4    218.028  218.028
-west  ``clk``            in  1     M4    217.932  217.932
-west  ``rsp_valid``      out 1     M6    185.232  185.232
-west  ``rsp_data``       out 64    M6    177.040  185.104
-west  ``rsp_dat_valid``  out 1     M6    176.912  176.912
-west  ``rsp_dat_last``   out 1     M6    176.784  176.784
-west  ``rsp_dat_id``     out 7     M6    175.888  176.656
-west  ``rsp_dat_data``   out 256   M6    143.120  175.760
-west  ``rsp_dat_credit`` in  1     M6    142.992  142.992
-west  ``rsp_credit``     in  1     M6    142.864  142.864
-west  ``scan_out``       out 10    M4    79.692   80.556
-west  ``scan_mode``      in  1     M4    79.596   79.596
-west  ``scan_in``        in  10    M4    78.636   79.500
-west  ``scan_en``        in  1     M4    78.540   78.540
-north ``axi_araddr``     in  8     M5    61.356   62.028
-north ``axi_arready``    out 1     M5    62.124   62.124
-north ``axi_arvalid``    in  1     M5    62.220   62.220
-north ``axi_rdata``      out 32    M5    62.316   65.292
-north ``axi_rready``     in  1     M5    65.388   65.388
-north ``axi_rresp``      out 2     M5    65.484   65.580
-north ``axi_rvalid``     out 1     M5    65.676   65.676
-north ``axi_clk``        out 1     M7    72.848   72.848
-north ``cfg_rst_n``      in  1     M7    72.976   72.976
-north ``axi_awaddr``     in  8     M5    75.468   76.140
-north ``axi_awready``    out 1     M5    76.236   76.236
-north ``axi_awvalid``    in  1     M5    76.332   76.332
-north ``axi_bready``     in  1     M5    76.428   76.428
-north ``axi_bresp``      out 2     M5    76.524   76.620
-north ``axi_bvalid``     out 1     M5    76.716   76.716
-north ``axi_wdata``      in  32    M5    76.812   79.788
-north ``axi_wready``     out 1     M5    79.884   79.884
-north ``axi_wstrb``      in  4     M5    79.980   80.268
-north ``axi_wvalid``     in  1     M5    80.364   80.364
-east  ``p0_tx_valid``    out 1     M4    365.580  365.580
-east  ``p0_tx_ready``    in  1     M4    365.484  365.484
-east  ``p0_tx_data``     out 256   M4    340.908  365.388
-east  ``p0_lnk_rst_n``   in  1     M4    340.812  340.812
-east  ``p0_lnk_clk``     in  1     M4    340.716  340.716
-east  ``p0_rx_valid``    in  1     M4    335.148  335.148
-east  ``p0_rx_rst_req``  out 1     M4    335.052  335.052
-east  ``p0_rx_ready``    out 1     M4    334.956  334.956
-east  ``p0_rx_data``     in  256   M4    310.380  334.860
-east  ``p1_tx_valid``    out 1     M4    283.500  283.500
-east  ``p1_tx_ready``    in  1     M4    283.404  283.404
-east  ``p1_tx_data``     out 256   M4    258.828  283.308
-east  ``p1_lnk_rst_n``   in  1     M6    258.704  258.704
-east  ``p1_lnk_clk``     in  1     M6    258.576  258.576
-east  ``p1_rx_valid``    in  1     M4    253.068  253.068
-east  ``p1_rx_rst_req``  out 1     M4    252.972  252.972
-east  ``p1_rx_ready``    out 1     M4    252.876  252.876
-east  ``p1_rx_data``     in  256   M4    228.300  252.780
-east  ``p2_tx_valid``    out 1     M4    201.420  201.420
-east  ``p2_tx_ready``    in  1     M4    201.324  201.324
-east  ``p2_tx_data``     out 256   M4    176.748  201.228
-east  ``p2_lnk_rst_n``   in  1     M6    176.656  176.656
-east  ``p2_lnk_clk``     in  1     M6    176.528  176.528
-east  ``p2_rx_valid``    in  1     M4    170.988  170.988
-east  ``p2_rx_rst_req``  out 1     M4    170.892  170.892
-east  ``p2_rx_ready``    out 1     M4    170.796  170.796
-east  ``p2_rx_data``     in  256   M4    146.220  170.700
-east  ``p3_tx_valid``    out 1     M4    119.340  119.340
-east  ``p3_tx_ready``    in  1     M4    119.244  119.244
-east  ``p3_tx_data``     out 256   M4    94.668   119.148
-east  ``p3_lnk_rst_n``   in  1     M4    94.572   94.572
-east  ``p3_lnk_clk``     in  1     M4    94.476   94.476
-east  ``p3_rx_valid``    in  1     M4    88.908   88.908
-east  ``p3_rx_rst_req``  out 1     M4    88.812   88.812
-east  ``p3_rx_ready``    out 1     M4    88.716   88.716
-east  ``p3_rx_data``     in  256   M4    64.140   88.620
+west  ``req_data``       in  128   M4    279.756  291.948
+west  ``req_valid``      in  1     M4    190.476  190.476
+west  ``req_ready``      out 1     M4    190.380  190.380
+west  ``rst_n``          in  1     M4    187.788  187.788
+west  ``clk``            in  1     M4    187.692  187.692
+west  ``rsp_valid``      out 1     M4    182.124  182.124
+west  ``rsp_dat_valid``  out 1     M4    182.028  182.028
+west  ``rsp_dat_last``   out 1     M4    181.932  181.932
+west  ``rsp_dat_id``     out 7     M4    181.260  181.836
+west  ``rsp_dat_credit`` in  1     M4    181.164  181.164
+west  ``rsp_credit``     in  1     M4    181.068  181.068
+west  ``scan_out``       out 10    M4    171.564  172.428
+west  ``scan_mode``      in  1     M4    171.468  171.468
+west  ``scan_in``        in  10    M4    170.508  171.372
+west  ``scan_en``        in  1     M4    170.412  170.412
+west  ``rsp_data``       out 64    M4    139.308  145.356
+west  ``rsp_dat_data``   out 256   M4    15.084   39.564
+north ``axi_araddr``     in  8     M5    47.148   47.820
+north ``axi_arready``    out 1     M5    47.916   47.916
+north ``axi_arvalid``    in  1     M5    48.012   48.012
+north ``axi_rdata``      out 32    M5    48.108   51.084
+north ``axi_rready``     in  1     M5    51.180   51.180
+north ``axi_rresp``      out 2     M5    51.276   51.372
+north ``axi_rvalid``     out 1     M5    51.468   51.468
+north ``axi_clk``        out 1     M5    66.828   66.828
+north ``cfg_rst_n``      in  1     M5    66.924   66.924
+north ``axi_awaddr``     in  8     M5    69.132   69.804
+north ``axi_awready``    out 1     M5    69.900   69.900
+north ``axi_awvalid``    in  1     M5    69.996   69.996
+north ``axi_bready``     in  1     M5    70.092   70.092
+north ``axi_bresp``      out 2     M5    70.188   70.284
+north ``axi_bvalid``     out 1     M5    70.380   70.380
+north ``axi_wdata``      in  32    M5    70.476   73.452
+north ``axi_wready``     out 1     M5    73.548   73.548
+north ``axi_wstrb``      in  4     M5    73.644   73.932
+north ``axi_wvalid``     in  1     M5    74.028   74.028
+east  ``p0_tx_valid``    out 1     M4    361.836  361.836
+east  ``p0_tx_ready``    in  1     M4    361.740  361.740
+east  ``p0_tx_data``     out 256   M4    337.164  361.644
+east  ``p0_lnk_rst_n``   in  1     M4    337.068  337.068
+east  ``p0_lnk_clk``     in  1     M4    336.972  336.972
+east  ``p0_rx_valid``    in  1     M4    329.484  329.484
+east  ``p0_rx_rst_req``  out 1     M4    329.388  329.388
+east  ``p0_rx_ready``    out 1     M4    329.292  329.292
+east  ``p0_rx_data``     in  256   M4    304.716  329.196
+east  ``p1_tx_valid``    out 1     M4    278.604  278.604
+east  ``p1_tx_ready``    in  1     M4    278.508  278.508
+east  ``p1_tx_data``     out 256   M4    253.932  278.412
+east  ``p1_lnk_rst_n``   in  1     M4    253.836  253.836
+east  ``p1_lnk_clk``     in  1     M4    253.740  253.740
+east  ``p1_rx_valid``    in  1     M4    246.252  246.252
+east  ``p1_rx_rst_req``  out 1     M4    246.156  246.156
+east  ``p1_rx_ready``    out 1     M4    246.060  246.060
+east  ``p1_rx_data``     in  256   M4    221.484  245.964
+east  ``p2_tx_valid``    out 1     M4    195.468  195.468
+east  ``p2_tx_ready``    in  1     M4    195.372  195.372
+east  ``p2_tx_data``     out 256   M4    170.796  195.276
+east  ``p2_lnk_rst_n``   in  1     M6    170.768  170.768
+east  ``p2_lnk_clk``     in  1     M6    170.640  170.640
+east  ``p2_rx_valid``    in  1     M4    163.116  163.116
+east  ``p2_rx_rst_req``  out 1     M4    163.020  163.020
+east  ``p2_rx_ready``    out 1     M4    162.924  162.924
+east  ``p2_rx_data``     in  256   M4    138.348  162.828
+east  ``p3_tx_valid``    out 1     M4    112.332  112.332
+east  ``p3_tx_ready``    in  1     M4    112.236  112.236
+east  ``p3_tx_data``     out 256   M4    87.660   112.140
+east  ``p3_lnk_rst_n``   in  1     M4    87.564   87.564
+east  ``p3_lnk_clk``     in  1     M4    87.468   87.468
+east  ``p3_rx_valid``    in  1     M4    79.980   79.980
+east  ``p3_rx_rst_req``  out 1     M4    79.884   79.884
+east  ``p3_rx_ready``    out 1     M4    79.788   79.788
+east  ``p3_rx_data``     in  256   M4    55.212   79.692
 ===== ================== === ===== ===== ======== =======
 
 Bits of a bus are in ascending order from the low end of the span. Pin
-shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um
-on M6 and 0.032 x 0.069 um on M7, each touching the outline. Each link port
-sits level with its own partition, transmit above receive, and the request
-and response ports span the height of the partition column.
+shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and
+0.069 x 0.032 um on M6, each touching the outline. Each link port sits level
+with its own partition, transmit above receive. On the west edge the clock,
+the reset, the request and response handshakes and the scan ports are
+grouped near the middle of the height, with ``req_data`` above them.
+``rsp_data`` lies below them and ``rsp_dat_data`` near the south-west
+corner, level with the data buffer's register files.
 
 Clocks
 ------
@@ -154,31 +189,32 @@ own registers to the same arrival. The arrivals to balance to are:
 =================================== =========== =========== ================================
 Clock, registers                    SS, ps      FF, ps      Source
 =================================== =========== =========== ================================
-``clk``, the top's own registers    317.2       191.2       run 23, port skew
-``clk``, partition registers from   151.4       88.9        run 22, port skew
+``clk``, the top's own registers    336.2       201.5       run 39, port skew
+``clk``, partition registers from   167.8       99.4        run 38, port skew
 the partition's pin
-``clk`` at the partition pins       141 to 166  90 to 108   ``make handoff``, top ``func``
-``cfg_clk``, the AXI4-Lite          492.5       288.2       run 23, port skew
+``clk`` at the partition pins       153.5 to    97.9 to     trunk plan, top ``func``
+                                    158.1       102.2
+``cfg_clk``, the AXI4-Lite          509.9       292.3       run 39, port skew
 registers
-``pN_lnk_clk``, link registers      167.0       98.7        run 22, port skew
+``pN_lnk_clk``, link registers      167.9       100.4       run 38, port skew
 from the partition's pin
-``pN_lnk_clk`` at the partition     3.0 to 3.8  1.7 to 2.2  ``make handoff``, top ``func``
-pins
+``pN_lnk_clk`` at the partition     3.2 to 3.3  1.6 to 1.9  trunk plan, flat link tree
+pins                                                        less the partition's own
 =================================== =========== =========== ================================
 
 The top's port budgets on ``clk`` count from its own registers. Every port
-register of the top lies within 18.5 ps of their mean at SS, against the
-sign-off limit of 50 ps (run 23), and the partitions' flops lie within the
-block's skew of them. The clock report of the routed top gives 359.9 ps as the latest arrival at a top flop, against
-the limit of 600 ps, 38.7 ps of skew over the block and 9.3 ps between the
-four partition taps.
+register of the top lies within 19.2 ps of their mean at SS, against the
+sign-off limit of 50 ps (run 39), and the partitions' flops lie within the
+block's skew of them. The clock report of the routed top gives 383.2 ps as
+the latest arrival at a top flop, against the limit of 600 ps, 52.4 ps of
+skew over the block and 2.9 ps between the four partition taps.
 
 The link ports count from the mean arrival at the partition's link
-registers, about 170 ps after ``pN_lnk_clk`` at SS and 101 ps at FF, and the
+registers, about 168 ps after ``pN_lnk_clk`` at SS and 100 ps at FF, and the
 adapter must balance to that. Both Liberty models take the partition's link tree as
 ideal, so in a timing run with the models the link registers appear to be
 clocked at the pin, and the adapter's clock must then be taken at the pin
-as well. The link trees measure 183.9 ps of latency and 6.2 ps of skew in
+as well. The link trees measure 183.8 ps of latency and 6.3 ps of skew in
 the partition's clock report.
 
 Port budgets
@@ -214,11 +250,20 @@ without clock latency, and they carry no hold or removal check. The same
 bound holds from ``scan_en`` to the link clocks in ``func``. Constraint
 reasons are given in Helenium-SBC constraints, section Exceptions.
 
-The top's sign-off timing, with these budgets, ended with 89.3 ps of setup
-slack at SS and 12.6 ps of hold slack in the worst mode and corner, ``shift``
-at FF (run 23). Flat timing of the top with its four partitions gave +72.0 ps of setup and
-+3.7 ps of hold, worst of both modes at SS and FF (``make flat-timing``,
-recorded with run 23).
+The top's sign-off timing, with these budgets, ended with 85.3 ps of setup
+slack at SS and 9.1 ps of hold slack in the worst mode and corner, ``func``
+at FF (run 39). Flat timing of the top with its four partitions
+(``make flat-timing``, in the same ``make signoff``) gave +90.2 ps of setup,
+worst of both modes at SS and FF, but failed on hold at SS, with -4.2 ps in
+``func`` and -6.2 ps in ``shift``. The failing paths run from ``req_data``
+into the intake's request registers (``u_intake.slot``), six endpoints in
+``func`` and eleven in ``shift``. Hold at FF passed with +0.6 ps. Sign-off
+gives the same path (``req_data[119]`` to ``u_intake.slot[1][29]``)
+19.8 ps of hold slack. The two runs take the ``clk`` port delays from
+different references (the flat run from the register nearest the mean
+arrival over the whole block, at 329.2 ps, sign-off from the mean over the
+top's port registers, at 336.2 ps), and the rest of the gap has not been
+analysed. The flat timing result is therefore an open item.
 
 Resets
 ------
@@ -260,48 +305,56 @@ every register at 100 MHz and every regional clock gate is held open. Each
 scan flop passes on the complement of what it holds, so a chain of odd
 length returns its input inverted. The chains are listed by the flow in
 ``build/helenium/scan_chains.txt`` and ``build/helenium_port/scan_chains.txt``
-for the layouts of runs 22 and 23.
+for the layouts of runs 38 and 39.
 
 ========= ========================== ========= ============ ========
 Bits      Chain                      Clock     Flops        Inverts
 ========= ========================== ========= ============ ========
 2N        core chain of ``u_portN``  ``clk``   2,659        yes
 2N+1      link chain of ``u_portN``  ``clk``   1,806        no
-8         the top's core chain       ``clk``   7,493        yes
+8         the top's core chain       ``clk``   7,539        yes
 9         the top's configuration    ``clk``   55           yes
           chain
 ========= ========================== ========= ============ ========
 
-The longest chain sets the shift time, 7,493 cycles of 10 ns or about 75 us
+The longest chain sets the shift time, 7,539 cycles of 10 ns or about 75 us
 for one load. ``make scan-shift`` shifts a pattern through every chain of
-the routed netlists of both levels. The synchronizer flops are not on any
+the routed netlists of both levels, and passed on these layouts in the same
+``make signoff``. The synchronizer flops are not on any
 chain.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. The home die connects to
-the block only on M9, where the abstract LEF shows 24 straps of each rail,
-1.6 um wide and running the full height from y 2.151 to 376.389 um, ``VDD``
-at x 5.36 + 6k um and ``VSS`` at x 2.36 + 6k um.
+the block only on M9, where the abstract LEF shows 22 straps of each rail,
+2 um wide and running the full height from y 2.151 to 372.609 um, with
+centres at x 5.96 + 6k um for ``VDD`` and 2.96 + 6k um for ``VSS``
+(k = 0 to 21).
 
-======== ========== ============= =============== ==================================
-Layer    Direction  Width, um     Pitch, um       Level
-======== ========== ============= =============== ==================================
-M1, M2   horizontal 0.018         0.54, on rows   both levels
-M5       vertical   0.12          2.976           both levels, partitions end here
-M6       horizontal 0.288         5.4             top
-M7       vertical   0.544         10.8            top
-M8       horizontal 1.6           6.0             top
-M9       vertical   1.6           6.0             top, bump landing
-======== ========== ============= =============== ==================================
+================ ========== ========= =============== ========================================
+Layer            Direction  Width, um Pitch, um       Level
+================ ========== ========= =============== ========================================
+M1, M2           horizontal 0.018     0.54, on rows   both levels
+M5               vertical   0.12      2.976           both levels, partitions end here
+M5, over the     vertical   0.12      1.488           top, joined to the macros' M4 supply
+register files                                        pins and to M6
+M6               horizontal 0.288     5.4             top
+M7               vertical   0.544     10.8            top
+M8               horizontal 2.0       6.0             top
+M9               vertical   2.0       6.0             top, bump landing
+================ ========== ========= =============== ========================================
 
 M8 and M9 may be no wider than 2 um in this kit, so the bump current spreads
-over close straps. The static drop figures assume bumps of 16 um on a 25 um
-checkerboard over the block, 50 um apart for each rail. There are five
-columns and 15 rows, the south-west bump is a ``VDD`` bump at
-(24.088, 14.270) um, the rails alternate, and each bump feeds every M9 strap
-of its net under its pad.
+over close straps. The register files have their own M5 straps at half the
+core pitch, because their M4 supply pins reach the core straps through few
+vias, and the macros in the die's corners dropped more than the cells beside
+them without these straps. The static drop figures assume bumps of 16 um on
+a 25 um checkerboard over the block, 50 um apart for each rail. There are
+five columns and 14 rows, the south-west bump is a ``VDD`` bump at
+(17.932, 24.880) um, the rails alternate, and each bump feeds every M9 strap
+of its net under its pad, two or three straps, at five points 3 um apart
+along each. This gives 455 feed points for each rail.
 ``scripts/bump_sources.py`` writes these feed points from the floorplan into
 ``signoff/helenium.toml``. A bump pattern that feeds fewer straps, or lies
 further apart, invalidates the drop figures below.
@@ -309,34 +362,44 @@ further apart, invalidates the drop figures below.
 ======================= ========== ============================== ==========
 Item                    Limit      Measured                       Source
 ======================= ========== ============================== ==========
-static drop, partition  1.0%       0.13% (0.9 mV)                 run 22
-static drop, top        2.0%       1.77% (12.4 mV), worst at the  run 23
-                                   intake register file at
-                                   (6.34, 276.67) um
+static drop, partition  1.0%       0.14% (0.96 mV), ``VSS``       run 38
+static drop, top,       2.0%       1.63% (11.4 mV), worst at the  run 39
+``VDD``                            intake register file at
+                                   (8.446, 356.592) um
+static drop, top,       2.0%       1.71% (11.9 mV), worst at the  run 39
+``VSS``                            data buffer's register file
+                                   ``u_ram3`` at
+                                   (127.516, 20.640) um
+both levels             3.0%       1.84%                          ``make ir-total``
 ======================= ========== ============================== ==========
 
 The two levels' drops add, and their sum stays within the 3% per rail of the
-specification. The workload run of the testbench gives 155.1 mW at TT
-(run 23), of which the register files take 99.4 mW and the partitions
-37.0 mW (9.24 mW each, run 22). The register files' share is an estimate. Of it,
-76.4 mW comes from their typical Liberty and 23.0 mW from the specification's
-1.5 mW for each 64x64 and 2.0 mW for each 128x64 macro, since sign-off counts
-both.
+specification. The workload run of the testbench gives 156.2 mW at TT
+(run 39), of which the register files take 99.5 mW and the partitions
+37.2 mW (9.29 mW each, run 38). The register files' share is an estimate. Of
+it, 76.5 mW comes from their typical Liberty and 23.0 mW from the
+specification's 1.5 mW for each 64x64 and 2.0 mW for each 128x64 macro,
+since sign-off counts both.
 
 Keep-outs and routing
 ---------------------
 
 The abstract LEF obstructs M1 to M9 over the whole outline, so the home die
 must route around the block and reach it only at its edge pins and its M9
-straps. The obstruction starts 2.137 um above the south edge, where the block
+straps. The obstruction starts 1.96 um above the south edge, where the block
 holds no shape. Inside the block the top routes signals from M2 to M7 and
 the partitions from M2 to M5, and M8 and M9 carry only power. The partitions
-and register files are fixed, with 10.8 um channels between partitions and
-halos of 2 um around the register files. The column of 6.48 um east of the
-partitions holds the link port buffers.
+and register files are fixed, with channels of 11.88 um between the
+partitions and on their west, and halos of 2 um around the register files.
+The column of 6.48 um east of the partitions holds the link port buffers.
 
 Hand-off views
 --------------
+
+``make handoff`` was not run on the final layouts in the clean
+``make signoff`` of commit ``c1eec90``, so the views of runs 38 and 39 are
+not written yet. Its last run was on the layouts of runs 22 and 23, and
+the description below is of the target.
 
 ``make handoff`` writes the views under ``build/handoff/`` from the routed
 layouts and the outputs of the last sign-off run of each level
@@ -402,13 +465,18 @@ Open items
   the forwarded edge lies from the mean arrival at the AXI4-Lite registers
   is not known.
 - Top models at TT are not made, and flat timing at TT was not run.
-- Runs 22 and 23 were made before the RTL change of commit ``0222a44``. The
-  views and the figures in these notes are those of the previous layouts
-  until both levels are routed and signed off again.
-- The outline is 2.56 times as tall as wide, not three, and the block places
-  151,737 cells against the planned 114,000 (README).
+- ``make handoff`` was not run on the layouts of runs 38 and 39, so their
+  views, the top's timing models among them, are not written or checked
+  yet. The first two items describe the models written from the layouts of
+  runs 22 and 23.
+- The outline is 2.76 times as tall as wide, not three, and the block places
+  153,727 cells against the planned 114,000 (README).
 - DRC ran on a sample of windows at each level (36 of 64 in the partition,
-  114 of 570 in the top).
-- Two mutants survive at the top and one in the partition (runs 22 and 23).
-- Two design review findings stand without a fix (Helenium-SBC design
-  review, M5 and M6).
+  107 of 532 in the top).
+- Two mutants survive at the top and one in the partition (runs 38 and 39).
+- Flat timing of the final layouts fails on hold at SS by up to 6.2 ps (see
+  Port budgets).
+- ``make gate-enables`` fails on the final layouts, because each
+  partition's regional gate sits one buffer behind the partition's clock pin
+  rather than on its net. Every enable slack is positive (Helenium-SBC
+  clocking, Regional gates).

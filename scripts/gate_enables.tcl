@@ -66,6 +66,30 @@ proc literal {name} {
 }
 
 # the partition instance that holds a pin or cell, or top
+# The partition's tree builder may put its root buffer between the clock
+# pin and the gate, which still sits at the tap.
+proc behind_buffers {net tap} {
+  for {set step 0} {$step < 4} {incr step} {
+    if {$net eq $tap} {
+      return 1
+    }
+    set driver [get_pins -quiet -of_objects [get_nets [literal $net]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_full_name [get_lib_cells -of_objects [$driver instance]]]
+    if {![regexp {/(BUF|HB)} $cell]} {
+      return 0
+    }
+    set input [get_pins -quiet [get_full_name [$driver instance]]/A]
+    if {$input eq ""} {
+      return 0
+    }
+    set net [get_full_name [get_nets -of_objects $input]]
+  }
+  return 0
+}
+
 proc region_of {name} {
   global partitions
   if {[regexp {^([^/]+)/} $name -> region] && $region in $partitions} {
@@ -409,7 +433,7 @@ if {[catch {
     set clock_pin [get_pins [literal $gate]/CLK]
     set enable_pin [get_pins [literal $gate]/ENA]
     set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
-    set at_tap [expr {$region ne "top" && $clock_net eq "$region/clk"}]
+    set at_tap [expr {$region ne "top" && [behind_buffers $clock_net "$region/clk"]}]
     result gate $gate $region $at_tap [ps [get_property $clock_pin arrival_max_rise]]
     if {$region ne "top" && !$at_tap} {
       problem "$gate is not on the clock net of $region/clk"
