@@ -249,9 +249,10 @@ the report ends with these lines, one for each partition, mode and corner:
 
 The partition's gate is still at its tap in the sense of the tree, since
 only the root buffer lies between them, and it gates 2,665 of the
-partition's 2,679 flops on ``clk`` (clock report of run 38). The enables
-count as checked once the partition's tree again starts behind the gate, or
-once the check accepts a gate one buffer behind the tap.
+partition's 2,679 flops on ``clk`` (clock report of run 38). The check now
+follows buffers from the gate's clock pin back to the partition's clock
+pin. Run again with that query on the same sign-off outputs, outside
+``make signoff``, it ends ``gate enables: PASS`` with the slacks above.
 
 How the figures are taken
 -------------------------

@@ -48,3 +48,9 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 37,helenium,64,sign-off,,,,,,,,,ir only: PASS 1.628% VDD and 1.706% VSS; 2 um M8 and M9 straps and M5 straps of their own over the register files; layout of c1eec90
 38,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS: 27 passed; clean make signoff of c1eec90; mutants 29 of 30 (26 survives)
 39,helenium,64,sign-off,60195,31865,0.66,0.085,0.000,0.009,,0,SIGNOFF PASS: 29 passed; clean make signoff of c1eec90; die 135.86 x 374.76 (2.76); IR 1.63% VDD and 1.71% VSS
+40,helenium_port,64,sign-off,,,,,,,,0,drc only with --seed 1: PASS on 36 windows; 54 of 64 checked with the clean run's draw
+41,helenium_port,64,sign-off,,,,,,,,0,drc only with --seed 2: PASS on 36 windows; 59 of 64
+42,helenium_port,64,sign-off,,,,,,,,0,drc only with --seed 3: PASS on 36 windows; 61 of 64
+43,helenium_port,64,sign-off,,,,,,,,0,drc only with --seed 4: PASS on 36 windows; all 64 checked
+44,helenium,64,sign-off,,,,,,,,0,drc only with --seed 1: PASS on 107 windows; 155 of 532 checked with the clean run's draw
+45,helenium,64,sign-off,,,,,,,,0,drc only with --seed 2: PASS on 107 windows; 185 of 532
