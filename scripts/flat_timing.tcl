@@ -295,6 +295,62 @@ if {[catch {
       "::flat::$command \$pin \$edge \$clock \$clock_edge \[::flat::leaf_pin \$reference\] {*}\$args"
   }
 
+  # port references
+  # The constraints count port delays from the register nearest the mean
+  # clock arrival, which the sign-off's helper measures over the registers
+  # that it sees. At the top's own level the partitions are macros, so for
+  # clk and cfg_clk the mean is the top's own registers', and the integration
+  # notes publish that arrival as the one that the neighbours balance to.
+  # Flat, the helper would also count the partitions' registers and could
+  # pick one of them, whose early arrival lies further from its late one (a
+  # longer clock path under the same derates). Port budgets are the block's
+  # contract with its neighbours and must count from the same reference in
+  # both runs, so each time the constraints source the helper, a clock that
+  # reaches registers of the top keeps only those. A link clock reaches only
+  # partition registers and keeps them: its ports count from the mean at the
+  # partition's link registers, as the integration notes say.
+  namespace eval ::flat {
+    variable partition_register_pins 0
+    variable restricted 0
+  }
+  proc ::flat::top_registers_only {} {
+    if {[info commands ::clock_arrival::latencies] eq ""} {
+      error "the constraints' helper has no ::clock_arrival::latencies to restrict"
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found [::clock_arrival::latencies_all $skip]
+      set kept [dict create]
+      dict for {clock pins} $found {
+        set top [dict create]
+        set inside 0
+        dict for {pin corners} $pins {
+          if {[region_of [sta::get_full_name $pin]] eq "top"} {
+            dict set top $pin $corners
+          } else {
+            incr inside
+          }
+        }
+        if {[dict size $top] > 0} {
+          dict set kept $clock $top
+          set ::flat::partition_register_pins [expr {max($::flat::partition_register_pins, $inside)}]
+        } else {
+          dict set kept $clock $pins
+        }
+      }
+      return $kept
+    }
+    set ::flat::restricted 1
+  }
+  rename ::source ::flat::source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat::source {*}$args]]
+    if {[lindex $args end] eq "/opt/signoff/sdc.tcl"} {
+      ::flat::top_registers_only
+    }
+    return $result
+  }
+
   # the constraints read the sign-off's own variables
   foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $kit SIGNOFF_ROLE $corner] {
     set ::env($name) $value
@@ -308,9 +364,14 @@ if {[catch {
     }
   }
   set_propagated_clock [all_clocks]
+  if {!$::flat::restricted || $::flat::partition_register_pins == 0} {
+    problem "the port references were not restricted to the top's own registers"
+  }
   if {[array exists ::clock_arrival::chosen]} {
     line ""
-    line "port delays count from the register nearest the mean clock arrival, late arrival shown"
+    line "port delays count from the register nearest the mean clock arrival, late arrival shown;"
+    line "for a clock that reaches the top's own registers, over those alone, as at the top's level"
+    line "($::flat::partition_register_pins partition registers left out of the largest such mean)"
     foreach key [lsort [array names ::clock_arrival::chosen]] {
       set clock_name [lindex [split $key ,] 0]
       set pin $::clock_arrival::chosen($key)

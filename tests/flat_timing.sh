@@ -45,5 +45,11 @@ expect_failure spef_half_nets ERROR "lack parasitics" FLAT_PORT_SPEF="$out/half_
 sed -f tests/cases/flat_timing_partition_renamed.sed "$(level_file helenium_port layout/final.v final.v)" > "$out/renamed.v"
 expect_failure partition_renamed ERROR "not linked\|no timing view" FLAT_PORT_NETLIST="$out/renamed.v"
 
+# the helper sourced by another path escapes the restriction of the port
+# references to the top's own registers, which the check must notice
+ln -sfn /opt/signoff "$out/helper_link"
+sed "s|^source /opt/signoff/sdc.tcl|source $out/helper_link/sdc.tcl|" constraints/helenium.func.sdc > "$out/helper_elsewhere.sdc"
+expect_failure helper_elsewhere ERROR "not restricted to the top's own registers" FLAT_SDC="$out/helper_elsewhere.sdc"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
