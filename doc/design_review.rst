@@ -124,4 +124,12 @@ M7    A reissue request of port 0 waits while the        serious  While a port i
       reset, before the clearing lap reaches its entry            an entry that owes nothing. An entry at its limit
       (56), so a snoop crosses the link after the reset           still completes with status 1.
       for a request that then completes with status 2.
+M8    A reissue request of port 0 for entry 17 waits     serious  The top keeps an entry from a new request while any    bench run ``reset_link``
+      while the reissue unit serves port 3. Die 0                 partition's reissue request names it. The old request
+      answers entry 17 meanwhile, and the entry is                is then taken while the entry owes nothing, and
+      released and handed to the next request on die              dropped.
+      0. The unit then takes the old request, reads
+      the new request's owed cores and reissues it 8
+      cycles after its snoop, which also spends its
+      only retry.
 ===== ================================================== ======== ====================================================== ==========================================

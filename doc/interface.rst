@@ -575,7 +575,9 @@ request stops until a command for that entry arrives on ``snp_``, which
 restarts it and clears any expiry not yet asked. An ``rty_clr`` stops it for
 good; a command and an ``rty_clr`` for one entry in the same cycle restart
 it. The top ignores a reissue request for an entry
-that owes nothing on the port.
+that owes nothing on the port, and hands no entry to a new request while a
+reissue request of any port names it, so a request raised before its entry
+ended is always ignored.
 
 While ``ack_hold`` is high, no ack flit without data leaves the receive
 FIFO at the edge that samples it. A flit that left at an earlier edge still

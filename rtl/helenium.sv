@@ -440,6 +440,8 @@ module helenium #(
     .sent_valid       (sent_valid),
     .sent_entry       (select_entry),
     .tick             (tick),
+    .asked_valid      (rty_valid),
+    .asked_entry      (rty_entry),
     .port_index       (lookup_index),
     .port_gen         (lookup_gen),
     .port_retries     (lookup_retries),

@@ -34,6 +34,9 @@ module helenium_entries #(
   input  logic [6:0]    sent_entry,
   input  logic          tick,
 
+  input  logic [3:0]    asked_valid,
+  input  logic [27:0]   asked_entry,
+
   input  logic [27:0]   port_index,
   output logic [7:0]    port_gen,
   output logic [7:0]    port_retries,
@@ -72,6 +75,7 @@ module helenium_entries #(
   logic [SLOTS-1:0] written_hot;
   logic [SLOTS-1:0] sent_hot;
   logic [SLOTS-1:0] release_hot;
+  logic [SLOTS-1:0] asked_hot;
   logic [3:0]       issue_port_hot;
 
   logic [SLOTS-1:0] busy;
@@ -193,13 +197,25 @@ module helenium_entries #(
   assign response_shared = shared[response_index];
   assign response_retries = retries[response_index];
 
+  // entries named by a partition's waiting reissue request
+  // A partition never withdraws a reissue request, so one raised before its
+  // entry ended can still be waiting. The entry is kept until the request is
+  // taken and dropped, because once handed to a new request the old one
+  // would read the new request's owed cores and reissue it early.
+  always_comb begin
+    asked_hot = '0;
+    for (int port = 0; port < 4; port++) begin
+      asked_hot = asked_hot | (asked_valid[port] ? SLOTS'(1) << asked_entry[7*port +: 7] : '0);
+    end
+  end
+
   // release, one entry a cycle
   // The pick is registered and its entry is masked for the cycle in which it
   // leaves, which keeps the 128-wide search off the state update.
   helenium_pick #(
     .WIDTH (SLOTS)
   ) u_release_pick (
-    .request (release_ready & ~release_hot),
+    .request (release_ready & ~release_hot & ~asked_hot),
     .valid   (pick_valid),
     .index   (pick_entry)
   );
