@@ -215,6 +215,7 @@ endef
 define detailed_route
 	rm -f $(2)/5_2_* $(2)/5_3_* $(2)/5_route.* $(BUILD)/$(1)/routed.*
 	$(call orfs,$(1),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,$(1),$(3),run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
 	cp $(2)/5_route.odb $(BUILD)/$(1)/routed.odb
 endef
 
