@@ -24,13 +24,12 @@ link tree latency, from its pin              350 ps
 link tree skew                               80 ps
 ============================================ =======
 
-The figures below come from the clean ``make signoff`` of commit
-``c1eec90``, whose whole sign-off runs are run 38 (partition) and run 39
+The figures below come from the ``make signoff`` of release 1.0 (commit
+``d7cb105``), whose whole sign-off runs are run 46 (partition) and run 47
 (top) of the run table. That run ends with one run of ``make trunk-plan``
-and one of ``make gate-enables``, on the layouts and parasitics of runs 38
-and 39 and with the scripts and constraints of the same commit. The trunk
-plan passed, and the enable report failed on where the partitions' gates
-sit, with every enable slack positive (see Regional gates).
+and one of ``make gate-enables``, on the layouts and parasitics of runs 46
+and 47 and with the scripts and constraints of the same commit. Both
+passed.
 
 Core trunk
 ----------
@@ -162,7 +161,9 @@ leaf. The enable path therefore has two legs: from that flop to the gate's
 ``ENA`` pin, and from the prediction logic into the flop's ``D`` pin. For a
 partition, the second leg starts in the top and crosses the partition's
 boundary. The arrivals are the latest rising arrival at the launching flop's
-clock pin and at the gate's (or enable flop's) clock pin.
+clock pin and at the gate's (or enable flop's) clock pin. A partition's gate
+covers 2,665 of the partition's 2,679 flops on ``clk`` (clock report of
+run 46).
 
 The first leg, from the enable flop to the gate:
 
@@ -237,23 +238,6 @@ crossing and ``[[inserted]]`` entries serve the crossing and equivalence
 checks only. In ``shift``, ``scan_en`` holds every gate open and the gate's
 unconditional checks on ``ENA`` remain, so the enables are still timed.
 
-Every slack above is positive, but ``make gate-enables`` failed in this
-run. It requires each partition's gate on the partition's clock net at the
-tap, and in the final partition the gate sits behind ``clkbuf_0_clk``, so
-the report ends with these lines, one for each partition, mode and corner:
-
-.. code-block:: text
-
-   FAIL func_slow: u_port0/u_clock_gate.u_icg is not on the clock net of u_port0/clk
-   gate enables: FAIL
-
-The partition's gate is still at its tap in the sense of the tree, since
-only the root buffer lies between them, and it gates 2,665 of the
-partition's 2,679 flops on ``clk`` (clock report of run 38). The check now
-follows buffers from the gate's clock pin back to the partition's clock
-pin. Run again with that query on the same sign-off outputs, outside
-``make signoff``, it ends ``gate enables: PASS`` with the slacks above.
-
 How the figures are taken
 -------------------------
 
@@ -261,9 +245,11 @@ Latencies are the latest rising arrival at a clock pin, with the
 constraints' 5% late derate, and a skew is the latest minus the earliest of
 those arrivals. The trunk and the taps are found by query in the top's
 database, by walking back from each partition's clock pin and from each
-integrated clock gate of the top through buffers to the ``clk`` pin. Names
-are then looked up in the flat netlist, so the scripts follow a new
-floorplan without change.
+integrated clock gate of the top through buffers to the ``clk`` pin. A
+partition's gate is found the same way, through buffers from its clock pin
+back to the partition's clock pin, which passes the root buffer
+``clkbuf_0_clk``. Names are then looked up in the flat netlist, so the
+scripts follow a new floorplan without change.
 
 Each mode and corner is timed in a session of its own, with the sequential
 libraries read without the gate's condition on its fall arc, as for flat

@@ -11,16 +11,16 @@ row along the south edge, below the column. Ports, formats and the rules that
 hold at them are specified in the interface document (Helenium-SBC
 interface).
 
-Figures name their source. Every figure of the final layouts comes from the
-clean ``make signoff`` of commit ``c1eec90``. Sign-off figures are those of
-its whole runs, run 38 (partition) and run 39 (top) of the run table, both
-of which passed. Of the project's own checks that ran after them, flat
-timing and the regional gate enable report failed (see Open items).
-Clock tree figures come from the clock report of the same layouts
-(``make check-clocks``, SS, extracted by the layout flow) and from the trunk
-plan of that ``make signoff`` (``make trunk-plan``, described in
-Helenium-SBC clocking). Figures that rest on the typical-only register-file
-model are marked as estimates.
+These notes describe release 1.0, commit ``d7cb105``. Figures name their
+source. Every figure of the final layouts comes from the ``make signoff`` of
+release 1.0, which rebuilt both levels from a clean checkout. Sign-off
+figures are those of its whole runs, run 46 (partition) and run 47 (top) of
+the run table, both of which passed with the release checks, and so did
+every project check that ran after them. Clock tree figures come from the
+clock report of the same layouts (``make check-clocks``, SS, extracted by
+the layout flow) and from the trunk plan of that ``make signoff``
+(``make trunk-plan``, described in Helenium-SBC clocking). Figures that rest
+on the typical-only register-file model are marked as estimates.
 
 Outline
 -------
@@ -28,16 +28,16 @@ Outline
 ============================= =========================================== ==========
 Item                          Value                                       Source
 ============================= =========================================== ==========
-die                           135.864 x 374.760 um, 50,916 um2            run 39
-core                          131.544 x 370.440 um, margins of 2.16 um    run 39
-placement grid                sites of 0.054 um, rows of 0.27 um          run 39
-partition ``helenium_port``   71.280 um square, four copies, orientation  run 38,
-                              N, lower-left corners at x 55.944 and y     run 39
+die                           135.864 x 374.760 um, 50,916 um2            run 47
+core                          131.544 x 370.440 um, margins of 2.16 um    run 47
+placement grid                sites of 0.054 um, rows of 0.27 um          run 47
+partition ``helenium_port``   71.280 um square, four copies, orientation  run 46,
+                              N, lower-left corners at x 55.944 and y     run 47
                               301.344, 218.160, 135.024 and 51.840
                               (``u_port0`` to ``u_port3``)
-channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 39
+channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 47
                               the partitions are snapped to the rows
-register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 39
+register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 47
                               and four ``fakeregfile_128x64``
                               (8.36 x 33.6 um), halos of 2 um
 ============================= =========================================== ==========
@@ -72,13 +72,10 @@ Pins
 ----
 
 Every signal pin lies on the outline. The table is the output of
-``scripts/pin_map.py`` on an abstract LEF of the top, written from the
-sign-off database of run 39 by the same script that ``make handoff`` runs
-for the hand-off LEF (``scripts/top_lef.tcl``). ``make pin-map``, which reads
-the hand-off LEF, was not run, because ``make handoff`` was not run on the
-final layouts. Positions run along the edge from the south-west corner, as y
-on the west and east edges and as x on the north edge. No pin lies on the
-south edge.
+``scripts/pin_map.py`` on the top's hand-off LEF of release 1.0, which
+``make handoff`` writes from the sign-off database of run 47. Positions run
+along the edge from the south-west corner, as y on the west and east edges
+and as x on the north edge. No pin lies on the south edge.
 
 ===== ================== === ===== ===== ======== =======
 Edge  Port               Dir Width Layer From, um To, um
@@ -189,14 +186,14 @@ own registers to the same arrival. The arrivals to balance to are:
 =================================== =========== =========== ================================
 Clock, registers                    SS, ps      FF, ps      Source
 =================================== =========== =========== ================================
-``clk``, the top's own registers    336.2       201.5       run 39, port skew
-``clk``, partition registers from   167.8       99.4        run 38, port skew
+``clk``, the top's own registers    336.2       201.5       run 47, port skew
+``clk``, partition registers from   167.8       99.4        run 46, port skew
 the partition's pin
 ``clk`` at the partition pins       153.5 to    97.9 to     trunk plan, top ``func``
                                     158.1       102.2
-``cfg_clk``, the AXI4-Lite          509.9       292.3       run 39, port skew
+``cfg_clk``, the AXI4-Lite          509.9       292.3       run 47, port skew
 registers
-``pN_lnk_clk``, link registers      167.9       100.4       run 38, port skew
+``pN_lnk_clk``, link registers      167.9       100.4       run 46, port skew
 from the partition's pin
 ``pN_lnk_clk`` at the partition     3.2 to 3.3  1.6 to 1.9  trunk plan, flat link tree
 pins                                                        less the partition's own
@@ -204,8 +201,8 @@ pins                                                        less the partition's
 
 The top's port budgets on ``clk`` count from its own registers. Every port
 register of the top lies within 19.2 ps of their mean at SS, against the
-sign-off limit of 50 ps (run 39), and the partitions' flops lie within the
-block's skew of them. The clock report of the routed top gives 383.2 ps as
+sign-off limit of 50 ps (run 47), and the partitions' flops lie within the
+block's skew of them. The clock report of run 47 gives 383.2 ps as
 the latest arrival at a top flop, against the limit of 600 ps, 52.4 ps of
 skew over the block and 2.9 ps between the four partition taps.
 
@@ -215,7 +212,7 @@ adapter must balance to that. Both Liberty models take the partition's link tree
 ideal, so in a timing run with the models the link registers appear to be
 clocked at the pin, and the adapter's clock must then be taken at the pin
 as well. The link trees measure 183.8 ps of latency and 6.3 ps of skew in
-the partition's clock report.
+the partition's clock report (run 46).
 
 Port budgets
 ------------
@@ -252,18 +249,32 @@ reasons are given in Helenium-SBC constraints, section Exceptions.
 
 The top's sign-off timing, with these budgets, ended with 85.3 ps of setup
 slack at SS and 9.1 ps of hold slack in the worst mode and corner, ``func``
-at FF (run 39). Flat timing of the top with its four partitions
-(``make flat-timing``, in the same ``make signoff``) gave +90.2 ps of setup,
-worst of both modes at SS and FF, but failed on hold at SS, with -4.2 ps in
-``func`` and -6.2 ps in ``shift``. The failing paths run from ``req_data``
-into the intake's request registers (``u_intake.slot``), six endpoints in
-``func`` and eleven in ``shift``. Hold at FF passed with +0.6 ps. Sign-off
-gives the same path (``req_data[119]`` to ``u_intake.slot[1][29]``)
-19.8 ps of hold slack. The two runs take the ``clk`` port delays from
-different references (the flat run from the register nearest the mean
-arrival over the whole block, at 329.2 ps, sign-off from the mean over the
-top's port registers, at 336.2 ps), and the rest of the gap has not been
-analysed. The flat timing result is therefore an open item.
+at FF (run 47). Flat timing of the top with its four partitions as gate
+netlists (``make flat-timing``, in the same ``make signoff``) passed in both
+modes at both corners:
+
+===== ====== ========== =========
+Mode  Corner Setup, ps  Hold, ps
+===== ====== ========== =========
+func  SS     +90.2      +19.0
+func  FF     +299.1     +9.6
+shift SS     +358.3     +21.1
+shift FF     +630.2     +5.0
+===== ====== ========== =========
+
+The flat run counts the port delays of a clock from the register nearest the
+mean arrival at the top's own registers, as the top's sign-off does with the
+partitions as macros. A link clock reaches only partition registers, so its
+delays count from the partition's link registers. The worst hold path in
+``func`` at SS runs from ``req_data[119]`` into the intake's request
+register ``u_intake.slot[1][29]``, with 19.0 ps of slack against 19.8 ps in
+the top's sign-off. The ``make signoff`` of commit ``c1eec90`` (runs 38 and
+39) took the mean over every register on ``clk``, the partitions' included,
+and chose a register inside ``u_port1`` as the ``clk`` reference. Its early
+arrival in ``func`` at SS was 286.8 ps, against 310.0 ps for the top's
+reference (``u_response.rsp_data[1]``). The input delays on ``clk``
+therefore started 23.2 ps early, and the same data paths missed hold at SS
+by 4.2 ps in ``func`` and 6.2 ps in ``shift``.
 
 Resets
 ------
@@ -305,7 +316,7 @@ every register at 100 MHz and every regional clock gate is held open. Each
 scan flop passes on the complement of what it holds, so a chain of odd
 length returns its input inverted. The chains are listed by the flow in
 ``build/helenium/scan_chains.txt`` and ``build/helenium_port/scan_chains.txt``
-for the layouts of runs 38 and 39.
+for the layouts of runs 46 and 47.
 
 ========= ========================== ========= ============ ========
 Bits      Chain                      Clock     Flops        Inverts
@@ -362,11 +373,11 @@ further apart, invalidates the drop figures below.
 ======================= ========== ============================== ==========
 Item                    Limit      Measured                       Source
 ======================= ========== ============================== ==========
-static drop, partition  1.0%       0.14% (0.96 mV), ``VSS``       run 38
-static drop, top,       2.0%       1.63% (11.4 mV), worst at the  run 39
+static drop, partition  1.0%       0.14% (0.96 mV), ``VSS``       run 46
+static drop, top,       2.0%       1.63% (11.4 mV), worst at the  run 47
 ``VDD``                            intake register file at
                                    (8.446, 356.592) um
-static drop, top,       2.0%       1.71% (11.9 mV), worst at the  run 39
+static drop, top,       2.0%       1.71% (11.9 mV), worst at the  run 47
 ``VSS``                            data buffer's register file
                                    ``u_ram3`` at
                                    (127.516, 20.640) um
@@ -375,8 +386,8 @@ both levels             3.0%       1.84%                          ``make ir-tota
 
 The two levels' drops add, and their sum stays within the 3% per rail of the
 specification. The workload run of the testbench gives 156.2 mW at TT
-(run 39), of which the register files take 99.5 mW and the partitions
-37.2 mW (9.29 mW each, run 38). The register files' share is an estimate. Of
+(run 47), of which the register files take 99.5 mW and the partitions
+37.2 mW (9.29 mW each, run 46). The register files' share is an estimate. Of
 it, 76.5 mW comes from their typical Liberty and 23.0 mW from the
 specification's 1.5 mW for each 64x64 and 2.0 mW for each 128x64 macro,
 since sign-off counts both.
@@ -396,10 +407,11 @@ The column of 6.48 um east of the partitions holds the link port buffers.
 Hand-off views
 --------------
 
-``make handoff`` was not run on the final layouts in the clean
-``make signoff`` of commit ``c1eec90``, so the views of runs 38 and 39 are
-not written yet. Its last run was on the layouts of runs 22 and 23, and
-the description below is of the target.
+The views of release 1.0 were written by ``make handoff`` on the build of
+its ``make signoff``, from the layouts and sign-off outputs of runs 46 and
+47. The manifest lists 27 files, each from commit ``d7cb105`` and a sign-off
+run that passed. All five timing models (the partition's at SS, TT and FF
+and the top's at SS and FF) read back with their clock pins.
 
 ``make handoff`` writes the views under ``build/handoff/`` from the routed
 layouts and the outputs of the last sign-off run of each level
@@ -431,10 +443,10 @@ corner and from constraints without the driving cell, which would count into
 every arc. Each model is read back and its clock pins are checked (``clk``
 and ``lnk_clk`` in the partition, ``clk`` and the four link clocks in the
 top). The check fails, as it must, on a model without its link clock and on
-one that is cut off (``make check-liberty-bad``). The constraint files hold
-every port delay resolved against the register nearest the mean clock
-arrival, so they can be read without the procedures that the sign-off
-command adds to SDC. The top's ``shift`` files carry the link clock copies
+one that is cut off (``make check-liberty-bad``), and it did so in the
+``make handoff`` of release 1.0. The constraint files hold every port delay
+resolved against the register nearest the mean clock arrival, so they can be
+read without the procedures that the sign-off command adds to SDC. The top's ``shift`` files carry the link clock copies
 with the partition's measured shift latency of their corner.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -465,18 +477,15 @@ Open items
   the forwarded edge lies from the mean arrival at the AXI4-Lite registers
   is not known.
 - Top models at TT are not made, and flat timing at TT was not run.
-- ``make handoff`` was not run on the layouts of runs 38 and 39, so their
-  views, the top's timing models among them, are not written or checked
-  yet. The first two items describe the models written from the layouts of
-  runs 22 and 23.
 - The outline is 2.76 times as tall as wide, not three, and the block places
   153,727 cells against the planned 114,000 (README).
-- DRC ran on a sample of windows at each level (36 of 64 in the partition,
-  107 of 532 in the top).
-- Two mutants survive at the top and one in the partition (runs 38 and 39).
-- Flat timing of the final layouts fails on hold at SS by up to 6.2 ps (see
-  Port budgets).
-- ``make gate-enables`` fails on the final layouts, because each
-  partition's regional gate sits one buffer behind the partition's clock pin
-  rather than on its net. Every enable slack is positive (Helenium-SBC
-  clocking, Regional gates).
+- DRC runs on a sample of windows at each level, 36 of 64 in the
+  partition and 107 of 532 in the top (runs 46 and 47). On layouts
+  identical to these, the default draw and four further seeds together
+  checked all 64 windows of the partition, and the default draw and two
+  further seeds 185 of the top's 532 (runs 40 to 45).
+- Two mutants survive at the top and one in the partition (runs 46 and 47).
+- Release 1.0 carries fault M8 (Helenium-SBC design review). A reissue
+  request that a partition raises before its entry ends can make the top
+  reissue the entry's next request early and spend that request's retry.
+  The fix came after the release (README).

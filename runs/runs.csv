@@ -54,3 +54,11 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 43,helenium_port,64,sign-off,,,,,,,,0,drc only with --seed 4: PASS on 36 windows; all 64 checked
 44,helenium,64,sign-off,,,,,,,,0,drc only with --seed 1: PASS on 107 windows; 155 of 532 checked with the clean run's draw
 45,helenium,64,sign-off,,,,,,,,0,drc only with --seed 2: PASS on 107 windows; 185 of 532
+46,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS with --release: 28 passed; clean make signoff of d7cb105 (release 1.0); layout identical to run 38; every own check passed
+47,helenium,64,sign-off,60195,31865,0.66,0.085,0.000,0.009,,0,SIGNOFF PASS with --release: 30 passed; clean make signoff of d7cb105 (release 1.0); layout identical to run 39; flat timing PASS (hold +5.0 ps worst)
+48,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS with --release: 28 passed; clean make signoff of 103de61 (M8 fix); partition layout identical to run 46; mutants 30 of 30
+49,helenium,64,sign-off,60781,31939,0.66,0.060,0.000,0.006,,3,SIGNOFF FAIL with --release: routing (3 M4 markers at u_databuf.u_ram3 wdata_in[45]) and record (setup 59.6 ps against 85.3 recorded; wire length 761.7 mm against 708.6); own checks stopped
+50,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS: 27 passed and recorded; clean make signoff of b49e09b (M8 fix and routing repair); partition layout identical to run 46; mutants 30 of 30
+51,helenium,64,sign-off,60781,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 29 passed and recorded; clean make signoff of b49e09b; routing repair rerouted net97904 in one round; IR 1.63% VDD and 1.71% VSS
+52,helenium,64,sign-off,,,,,,,,0,drc only with --seed 1 on the layout of b49e09b: PASS on 106 windows; 154 of 532 with run 51's draw
+53,helenium,64,sign-off,,,,,,,,0,drc only with --seed 2 on the layout of b49e09b: PASS on 107 windows; 185 of 532

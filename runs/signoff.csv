@@ -5,19 +5,19 @@ helenium,bench_data_to_output_cycles,5
 helenium,bench_intake_per_kcycle,1000
 helenium,bench_port_flits_per_kcycle,1000
 helenium,bench_request_to_flit_cycles,3
-helenium,cell_area_um2,8077.06
+helenium,cell_area_um2,8151.34
 helenium,core_area_um2,48729.2
 helenium,die_area_um2,50916.4
 helenium,excepted_endpoints,56
 helenium,exceptions,9
-helenium,hold_slack_ns,0.00905
+helenium,hold_slack_ns,0.005952
 helenium,max_delays_ns,1
 helenium,period_ns,1
-helenium,power_mw,156.184
-helenium,setup_slack_ns,0.085304
-helenium,synth_cells,38080
+helenium,power_mw,156.572
+helenium,setup_slack_ns,0.059573
+helenium,synth_cells,38461
 helenium,timed_endpoints,46265
-helenium,wire_length_um,708611
+helenium,wire_length_um,761728
 helenium_port,bench_ack_to_complete_cycles,5
 helenium_port,bench_all_die_per_kcycle,500
 helenium_port,bench_data_to_output_cycles,5
