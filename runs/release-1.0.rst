@@ -64,8 +64,8 @@ checksum), and every figure of both reports equals the recorded one.
    xcheck: rtl passes
 
 These are runs 46 and 47 of the run table. ``make handoff`` then built the
-hand-off views from the run's outputs (``doc/integration.rst``). The commit
-is tagged ``v1.0``.
+hand-off views from the run's outputs (``doc/integration.rst``). Release 1.0
+is named by its commit, ``d7cb105``.
 
 Fault M8
 --------

@@ -188,8 +188,10 @@ the command has no item named floorplan) gave:
   PASS  placement    4 of 4 items passed, 34 s
   PASS  grid         7 of 7 items passed, 73 s
   PASS  macros       15 of 15 items passed, 112 s
-ROUTING_LINE
-IR_TEXT
+
+The routing and IR lines of that run were not kept. The static IR drop of
+this floorplan with the wider straps is given by the clean sign-off runs in
+``runs/closure-signoff.rst``.
 
 What was not reached
 --------------------
