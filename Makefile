@@ -7,6 +7,13 @@ THREADS ?= 6
 
 PORT_DIR := $(BUILD)/helenium_port
 TOP_DIR := $(BUILD)/helenium
+ECO_DIR := $(BUILD)/helenium_eco1
+
+# The layouts that ship are the partition and the top after its ECO. Their
+# sign-off runs are linked under the level names that the own checks and
+# the hand-off read.
+SHIP_TOP_DIR := $(ECO_DIR)
+SHIP_RUNS := $(BUILD)/signoff_ship
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 PORT_RTL ?= $(call design_files,designs/helenium_port.json)
@@ -21,6 +28,7 @@ PORT_FLOW := flow/helenium_port/config.mk $(wildcard flow/helenium_port/*.tcl) $
 TOP_FLOW := flow/helenium/config.mk $(wildcard flow/helenium/*.tcl) $(FLOW_SCRIPTS)
 
 include tools/flow.mk
+include tools/eco.mk
 include scripts/handoff.mk
 include scripts/clocking.mk
 
@@ -110,6 +118,45 @@ route-top: grt-top
 finish-top: route-top views-port
 	$(call stage,$(TOP_DIR)/finish.sum,$(TOP_DIR)/routed.odb $(PORT_DIR)/final.gds $(TOP_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-top)
 
+# functional ECO 1 of the top. The frozen top's rtl, bench, constraints and
+# flow stay as they are; the patch makes the ECO's rtl and bench in a copy,
+# synthesis of that copy is the reference of its equivalence, and the ECO
+# stage edits the frozen top's routed database.
+ECO_PATCH := eco/helenium_eco1.patch
+ECO_RTL = $(call design_files,designs/helenium_eco1.json)
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+# sha256sum of the frozen top's final DEF in its recorded sign-off run (run 50)
+FROZEN_DEF_SUM := b6a6f4a291312e3fc0192e65076f39a41cf5e9eb3a6a478c96635ba263c43806
+
+.PHONY: eco-src synth-eco eco-top finish-eco check-frozen-start
+eco-src:
+	$(call stage,$(ECO_DIR)/src.sum,$(ECO_PATCH) $(ECO_SOURCES),,do-eco-src)
+
+.PHONY: do-eco-src
+do-eco-src:
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_DIR)/src < $(ECO_PATCH)
+
+synth-eco: eco-src $(PORT_VIEW_STAGE)
+	$(call stage,$(ECO_DIR)/synth.sum,$(ECO_RTL) $(TOP_SDC) $(SYNTH_INPUTS) tools/eco.mk $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-eco)
+
+eco-top: route-top finish-top synth-eco
+	$(call stage,$(ECO_DIR)/eco.sum,$(TOP_DIR)/routed.odb $(TOP_RESULTS)/5_route.sdc eco/helenium_eco1.tcl flow/route_repair.tcl flow/helenium_eco1/config.mk $(TOP_FLOW) tools/eco.mk $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-eco-top)
+
+finish-eco: eco-top views-port
+	$(call stage,$(ECO_DIR)/finish.sum,$(ECO_DIR)/routed.odb $(PORT_DIR)/final.gds flow/helenium_eco1/config.mk $(TOP_FLOW) scripts/clock_report.tcl tools/eco.mk $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-eco)
+
+# the ECO starts from the frozen top exactly as it was signed off
+check-frozen-start: finish-top
+	echo "$(FROZEN_DEF_SUM)  $(TOP_DIR)/final.def" | sha256sum --check --status || \
+	  { echo "the frozen top's final DEF differs from its signed-off layout"; exit 1; }
+	head -c -1 $(TOP_DIR)/final.def > $(ECO_DIR)/final.def.cut
+	if echo "$(FROZEN_DEF_SUM)  $(ECO_DIR)/final.def.cut" | sha256sum --check --status; then \
+	  echo "the checksum check passed a changed DEF"; exit 1; \
+	fi
+
 # scan shift through every chain of the routed netlists, and once through a
 # partition netlist with one chain cut, which must fail
 .PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-cut
@@ -118,8 +165,8 @@ scan-shift: scan-shift-port scan-shift-top scan-shift-cut
 scan-shift-port: finish-port
 	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium_port $(PORT_DIR)/final.v
 
-scan-shift-top: finish-top
-	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium $(TOP_DIR)/final.v $(PORT_DIR)/final.v
+scan-shift-top: finish-eco
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium $(SHIP_TOP_DIR)/final.v $(PORT_DIR)/final.v
 
 scan-shift-cut: finish-port
 	mkdir -p $(BUILD)/scan_shift
@@ -134,9 +181,9 @@ RVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 VT_CHECK = VT_LEFS="$(VT_LEFS) $(RVT_LEF) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" VT_LIMIT=0.25 \
   openroad -no_init -no_splash -exit scripts/vt_share.tcl
 .PHONY: check-vt
-check-vt: finish-port finish-top
+check-vt: finish-port finish-eco
 	VT_DEF=$(PORT_DIR)/final.def $(VT_CHECK)
-	VT_DEF=$(TOP_DIR)/final.def $(VT_CHECK)
+	VT_DEF=$(SHIP_TOP_DIR)/final.def $(VT_CHECK)
 	mkdir -p $(BUILD)/vt
 	sed -f tests/cases/vt_all_slvt.sed $(PORT_DIR)/final.def > $(BUILD)/vt/all_slvt.def
 	if VT_DEF=$(BUILD)/vt/all_slvt.def $(VT_CHECK); then \
@@ -147,13 +194,13 @@ check-vt: finish-port finish-top
 # over its share and on a report without the figure, which must fail
 .PHONY: ir-total
 ir-total:
-	python3 scripts/ir_total.py $(SIGNOFF_DIR)/helenium_port/report.json $(SIGNOFF_DIR)/helenium/report.json
-	tests/ir_total.sh $(SIGNOFF_DIR)/helenium_port/report.json
+	python3 scripts/ir_total.py $(SHIP_RUNS)/helenium_port/report.json $(SHIP_RUNS)/helenium/report.json
+	tests/ir_total.sh $(SHIP_RUNS)/helenium_port/report.json
 
 # flat timing of the top with its four partitions read as gate netlists, in
 # both modes at the slow and fast corners, from the sign-off runs' layouts and
 # parasitics; FLAT_INPUTS=$(BUILD) takes the layout flow's outputs instead
-FLAT_INPUTS ?= $(BUILD)/signoff
+FLAT_INPUTS ?= $(SHIP_RUNS)
 STA ?= sta
 
 .PHONY: flat-timing flat-timing-bad
@@ -172,29 +219,34 @@ bump-sources: floorplan-top
 
 # layout pictures of each level
 .PHONY: images
-images: finish-port finish-top
+images: finish-port finish-eco
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS)" DEF_FILE=$(PORT_DIR)/final.def \
 	  IMAGE_FILE=$(PORT_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" DEF_FILE=$(TOP_DIR)/final.def \
-	  IMAGE_FILE=$(TOP_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" DEF_FILE=$(SHIP_TOP_DIR)/final.def \
+	  IMAGE_FILE=$(SHIP_TOP_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # the clock targets that sign-off does not measure, from each level's routed database
 .PHONY: check-clocks
-check-clocks: finish-port finish-top
+check-clocks: finish-port finish-eco
 	grep -q '^clock report: PASS' $(PORT_DIR)/clock_report.txt
-	grep -q '^clock report: PASS' $(TOP_DIR)/clock_report.txt
+	grep -q '^clock report: PASS' $(SHIP_TOP_DIR)/clock_report.txt
 
-# every level from a clean checkout to GDS, each level's sign-off, one whole
-# run at a time, and the project's own checks; a failure of one does not stop
-# the others, and the target fails at the end
+# every level from a clean checkout to GDS, the ECO included, the sign-off
+# of the partition and of the top after its ECO, one whole run at a time,
+# and the project's own checks on those layouts; a failure of one does not
+# stop the others, and the target fails at the end. The frozen top is
+# rebuilt as the ECO's start and compared with its signed-off layout; its
+# own sign-off is the target signoff-frozen.
 SIGNOFF_DIR := $(BUILD)/signoff
 # --record writes the runs' figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: views-port finish-top
+.PHONY: signoff signoff-frozen ship-runs
+signoff: views-port finish-top finish-eco
 	status=0; \
+	$(MAKE) --no-print-directory check-frozen-start || status=1; \
 	signoff run signoff/helenium_port.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium_port || status=1; \
-	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium || status=1; \
+	signoff run signoff/helenium_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium_eco1 || status=1; \
+	$(MAKE) --no-print-directory ship-runs || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -205,10 +257,18 @@ signoff: views-port finish-top
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
+signoff-frozen: views-port finish-top
+	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium
+
+ship-runs:
+	mkdir -p $(SHIP_RUNS)
+	ln -sfn ../signoff/helenium_port $(SHIP_RUNS)/helenium_port
+	ln -sfn ../signoff/helenium_eco1 $(SHIP_RUNS)/helenium
+
 # no control output unknown after reset, in four-state simulation
 .PHONY: xcheck
-xcheck:
-	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/xcheck.sh
+xcheck: eco-src
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) XCHECK_DESIGN=designs/helenium_eco1.json scripts/xcheck.sh
 
 ci-flow: synth-port place-port check-port equiv-port
 
@@ -216,23 +276,24 @@ model:
 	$(MAKE) -C model
 
 # continuous integration: make ci, about 10 to 15 minutes. The sign-off runs
-# and the layout go side by side, each with its output kept together, and the
-# top is synthesized against the placed partition's views, so that no
-# partition is routed. The partition is placed before the layout's parts run
+# of the three levels and the layout go side by side, each with its output
+# kept together, and the top and its ECO are synthesized against the placed
+# partition's views, so that no partition is routed. The partition is placed before the layout's parts run
 # side by side, because the stock flow's steps must not run in parallel.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-layout ci-signoff ci-signoff-port ci-signoff-top ci-early check-floorplan
+.PHONY: ci ci-layout ci-signoff ci-signoff-port ci-signoff-top ci-signoff-eco ci-early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target THREADS=4 ci-signoff-port ci-signoff-top ci-layout
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory -j 4 --output-sync=target THREADS=4 ci-signoff-port ci-signoff-top ci-signoff-eco ci-layout
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 PORT_VIEW_SOURCE=placed place-port
 	$(MAKE) --no-print-directory -j 3 --output-sync=target PORT_VIEW_SOURCE=placed ci-flow ci-early check-floorplan xcheck
 
-# design, bench, coverage and mutants of both levels
-ci-signoff: ci-signoff-port ci-signoff-top
+# design, bench, coverage and mutants of every level
+ci-signoff: ci-signoff-port ci-signoff-top ci-signoff-eco
 
 ci-signoff-port:
 	signoff run signoff/helenium_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium_port
@@ -240,10 +301,14 @@ ci-signoff-port:
 ci-signoff-top:
 	signoff run signoff/helenium.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium
 
-# constraints against the placed partition and the synthesized top
-ci-early: place-port synth-top
+ci-signoff-eco: eco-src
+	signoff run signoff/helenium_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium_eco1
+
+# constraints against the placed partition and the synthesized top and ECO
+ci-early: place-port synth-top synth-eco
 	signoff run signoff/helenium_port.toml --early $(PORT_DIR)/placed.def --out $(CI_DIR)/helenium_port.early
 	signoff run signoff/helenium.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/helenium.early
+	signoff run signoff/helenium_eco1.toml --early $(ECO_DIR)/synth.v --out $(CI_DIR)/helenium_eco1.early
 
 # floorplan and scan targets of the placed partition, and the check's own bad inputs
 .PHONY: check-floorplan-top

@@ -1,6 +1,6 @@
 # clock plan and regional gate enables from each level's sign-off layout and
 # parasitics
-CLOCKING_INPUTS ?= $(BUILD)/signoff
+CLOCKING_INPUTS ?= $(SHIP_RUNS)
 CLOCKING_THREADS ?= 4
 
 .PHONY: trunk-plan trunk-plan-bad gate-enables gate-enables-bad

@@ -1,6 +1,6 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_RUNS ?= $(SHIP_RUNS)
 HANDOFF_THREADS ?= 4
 PORT_RUN := $(HANDOFF_RUNS)/helenium_port
 TOP_RUN := $(HANDOFF_RUNS)/helenium
@@ -25,7 +25,7 @@ HANDOFF_FILES = \
   $(foreach corner,SS TT FF,helenium_port/helenium_port_$(corner).lib,helenium_port,$(corner),copied,$(call port_lib,$(corner))) \
   $(foreach corner,SS TT FF,helenium_port/helenium_port_$(corner).spef,helenium_port,$(corner),copied,$(PORT_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,$(foreach corner,SS FF,helenium_port/helenium_port.$(mode).$(corner).sdc,helenium_port,$(mode)/$(corner),written,$(PORT_RUN)/layout/final.odb+$(PORT_RUN)/parasitics/$(corner).spef+constraints/helenium_port.$(mode).sdc)) \
-  helenium/helenium.gds,helenium,-,copied,$(TOP_DIR)/final.gds \
+  helenium/helenium.gds,helenium,-,copied,$(SHIP_TOP_DIR)/final.gds \
   helenium/helenium.v,helenium,-,copied,$(TOP_RUN)/layout/final.v \
   helenium/helenium.pg.v,helenium,-,copied,$(TOP_RUN)/layout/final.pg.v \
   helenium/helenium.lef,helenium,-,written,$(TOP_RUN)/layout/final.odb \

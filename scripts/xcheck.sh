@@ -8,7 +8,7 @@ work=$build/xcheck
 rm -rf "$work"
 mkdir -p "$work/broken"
 
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('designs/helenium.json'))['files']))")
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('${XCHECK_DESIGN:-designs/helenium.json}'))['files']))")
 models=(tb/cells/*.sv tb/macros/*.sv)
 
 simulate() {
