@@ -132,4 +132,31 @@ M8    A reissue request of port 0 for entry 17 waits     serious  The top keeps 
       the new request's owed cores and reissues it 8
       cycles after its snoop, which also spends its
       only retry.
+M9    A new request's snoop for entry 63 waits in the    serious  The command register of a port is cleared while the    bench run ``reset_link`` of the ECO
+      top's command register of port 0 behind a full              port's link is in reset, so a waiting command is       (phase ``commands_behind_link_reset``)
+      command queue when port 0's link is reset for 16            dropped at once. Made as ECO 1 on the frozen top.
+      cycles. The clearing scan reaches entry 63 some
+      70 cycles later, but the partition takes the
+      command as soon as the reset ends: the snoop
+      crosses the link, the die answers it, and the
+      request ends with status 0. With a reissue
+      waiting there, the snoop crosses and the request
+      still ends with status 2.
 ===== ================================================== ======== ====================================================== ==========================================
+
+M9 was found after the RTL of commit ``b49e09b`` had been frozen, by the
+directed phase that checks the rule on commands waiting at a link reset
+(``doc/interface.rst``, Clocks and resets). That phase, run on the frozen RTL
+(sign-off ``bench`` of ``b49e09b`` with the ECO's testbench), failed run
+``reset_link`` with 54 errors. Every case with the waiting command on entry 63
+and a reset of 16 to 56 link cycles failed; resets of 62 cycles and more, and
+every case on a low entry, passed. The first lines were:
+
+::
+
+  BENCH ERROR at 13038.5 ns: reissue command of entry 63 behind a link reset of 16 cycles: port 0 sent a flit of request 1622 (ID 71, mask 00000004) at 12993.8 ns, after the reset
+  BENCH ERROR at 13871.5 ns:     new command of entry 63 behind a link reset of 16 cycles: request 1770 (ID 43, mask 00000008) ended with 000000000004002b, expected status 2
+  BENCH ERROR at 13871.5 ns:     new command of entry 63 behind a link reset of 16 cycles: port 0 sent a flit of request 1770 (ID 43, mask 00000008) at 13827.9 ns, after the reset
+  BENCH FAIL: 54 errors in run reset_link
+
+The fix and its layout are described in ``runs/eco-1.rst``.

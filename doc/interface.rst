@@ -204,7 +204,13 @@ Each port times every entry that has owed cores on that port. A global tick
 occurs every ``TIMEOUT`` core cycles. An entry's time-out expires on the
 second tick after its snoops or its last reissue were queued, so between
 ``TIMEOUT`` and twice ``TIMEOUT`` cycles later. Ticks of a port pause while
-its receive side waits for a data grant.
+its receive side waits for a data grant. At the ports, a reissue snoop of a
+request therefore never reaches ``pN_tx_data`` sooner than ``TIMEOUT``
+cycles after the earliest edge at which its previous attempt on that port
+can have been queued. For the first attempt that is the edge that took the
+request, and for a reissue it is ``TIMEOUT`` cycles after that of the attempt
+before it. If ``TIMEOUT`` is changed in between, the shortest value in force
+counts.
 
 On expiry the port asks for a reissue. A request for an entry that owes
 nothing on that port is dropped. If the entry has had fewer than
@@ -378,6 +384,22 @@ request that the reset completed with status 2 crosses the link after it. Reques
 port N are completed with status 2 as soon as their other ports have
 answered, and they keep any line already accepted.
 
+The core domain sees a link reset through a synchronizer, and the top then
+clears port N in a scan of one entry per core cycle, entry 0 first. Core
+edges are counted here from ``F``, the first ``clk`` edge after
+``pN_lnk_rst_n`` falls. With a response credit available and no other
+response waiting, the status 2 response of a request on entry ``e`` is on
+``rsp_valid`` no later than edge ``F+e+8``, so the scan over all entries ends
+by edge ``F+ENTRIES+8`` (``F+72`` with 64 entries). A link reset may end
+before the scan does, because the minimum of 16 cycles is shorter.
+
+The commands that are dropped include the one that waits in the top's
+command register of port N behind a full command queue, whether it carries a
+new request or a reissue. This holds for every reset length and for an entry
+anywhere in the scan: the request sends no flit on ``pN_tx_data`` after
+``pN_lnk_rst_n`` falls and completes with status 2. A reissue command dropped
+there has already been counted in REISSUES.
+
 Throughput and latency
 ----------------------
 
@@ -482,12 +504,26 @@ together. STATUS
 bits 7:0 and 19:16 read at ``R`` return the entries in use and the ports
 in link reset as they stood after core edge ``R-2``.
 
-A write taken at ``cfg_clk`` edge ``W`` changes the register at ``W``, and
-a read taken at ``W+2`` or later returns the new value. The core domain
+An entry is in use from core edge ``T+2``, where ``T`` is the edge that
+takes its request, so the count after edge ``T+2`` includes it. An entry that
+ends with no line and no hold leaves the count at core edge ``P+2``, where
+``P`` is the edge that raises ``rsp_valid`` for its response with a response
+credit available. A read taken at ``R`` therefore counts a request taken at
+edge ``R-4`` or earlier, and leaves out an entry whose response rose at edge
+``R-4`` or earlier.
+
+A write taken at ``cfg_clk`` edge ``W`` changes the register at ``W``. A
+read taken at ``W`` returns the old value, and a read taken at ``W+2`` or
+later returns the new value. The core domain
 takes the new value at core edge ``W+1``, so a core register that depends
 on the setting sees it first at edge ``W+2``. This holds for ``gating``,
 TIMEOUT and RETRY alike, and for the defaults restored by a configuration
 reset.
+
+The ``gating`` bit only lets the regional clock gates close, and no port
+shows it. With the same inputs, every port transfers in the same core cycles
+whatever the value of ``gating`` and at whatever edge it is written. A write
+to CTRL is seen only in its read-back, at ``W+2``.
 
 Partition ports
 ---------------
