@@ -167,7 +167,7 @@ top clock latency / block skew   383.2 / 52.4 ps       377.7 / 34.9 ps
 partition tap spread             2.9 ps                1.7 ps
 top cells, synthesized / placed  38,080 / 60,195       38,461 / 60,781
 wire length, top                 708.6 mm              761.7 mm
-global route overflow, top       about 134 tracks      158 tracks
+global route overflow, top       72 tracks             158 tracks
 power at TT, workload, top       156.2 mW              156.6 mW
 static IR drop, top, worst rail  1.71%                 1.71%
 mutants caught, partition / top  29 / 28 of 30         30 / 28 of 30
