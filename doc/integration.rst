@@ -276,6 +276,87 @@ reference (``u_response.rsp_data[1]``). The input delays on ``clk``
 therefore started 23.2 ps early, and the same data paths missed hold at SS
 by 4.2 ps in ``func`` and 6.2 ps in ``shift``.
 
+AXI4-Lite timing at axi_clk
+---------------------------
+
+The fabric is clocked by ``axi_clk``, the copy of ``cfg_clk`` that the block
+forwards, so it times the AXI4-Lite ports against the edge at that pin. The
+tables below give every port against the rising edge of ``axi_clk`` at the
+block's pin, so the block's insertion from ``clk`` to ``axi_clk`` lies inside
+each figure. An input must be stable from its setup time before the edge
+until its hold time after it, and a negative hold lets it change before the
+edge. An output changes no earlier than its minimum and is stable no later
+than its maximum after the edge. A bus is given by its worst bit.
+
+The figures come from run 51, the recorded sign-off of commit ``b49e09b``,
+with its routed database and parasitics and the partition model and cell
+libraries of each corner, in ``func``. Like the timing models they count
+from the pins, so the inputs switch with ideal edges and no driving cell.
+Every output, ``axi_clk`` included, carries 10 fF, and the constraints' 5%
+on-chip variation applies. The clock paths to ``axi_clk`` and to the
+registers share the path from ``clk`` through the ``cfg_clk`` buffer
+(``u_clocking.u_cfg_clock_buffer``), and its variation is counted once.
+Clock uncertainty is left out, so the fabric adds its own. ``make handoff``
+writes the figures into ``helenium_axi_timing_SS.txt`` and
+``helenium_axi_timing_FF.txt``, together with the worst bit of each bus.
+
+=============================== ================== ==================
+Delay, rising edges             SS, ps             FF, ps
+=============================== ================== ==================
+``clk`` to ``axi_clk``          514.2 to 595.0     300.7 to 344.8
+=============================== ================== ==================
+
+=============== ===== ========== ========== ========== ==========
+Input           Bits  Setup,     Hold,      Setup,     Hold,
+                      SS, ps     SS, ps     FF, ps     FF, ps
+=============== ===== ========== ========== ========== ==========
+``axi_awvalid`` 1     441.1      -189.8     241.1      -98.9
+``axi_awaddr``  7:2   516.3      -180.1     278.8      -95.7
+``axi_wvalid``  1     442.7      -189.6     242.4      -99.1
+``axi_wdata``   15:0  278.0      -166.6     148.8      -88.9
+``axi_wstrb``   1:0   357.7      -175.9     196.9      -94.9
+``axi_bready``  1     238.2      -182.7     128.8      -96.5
+``axi_arvalid`` 1     534.0      -194.5     293.2      -100.2
+``axi_araddr``  7:2   725.8      -337.0     403.0      -176.8
+``axi_rready``  1     251.5      -193.6     135.4      -101.9
+=============== ===== ========== ========== ========== ==========
+
+=============== ===== ========== ========== ========== ==========
+Output          Bits  Min,       Max,       Min,       Max,
+                      SS, ps     SS, ps     FF, ps     FF, ps
+=============== ===== ========== ========== ========== ==========
+``axi_awready`` 1     69.5       175.5      36.5       95.9
+``axi_wready``  1     61.7       164.9      32.2       91.0
+``axi_bvalid``  1     55.9       87.3       27.5       42.6
+``axi_arready`` 1     80.2       159.9      38.7       87.4
+``axi_rvalid``  1     45.5       78.3       21.7       36.3
+``axi_rdata``   31:0  33.1       89.3       15.2       42.3
+=============== ===== ========== ========== ========== ==========
+
+The bits that the tables leave out have no timed path. No register reads
+``axi_awaddr`` and ``axi_araddr`` bits 1:0, ``axi_wdata`` bits 31:16 or
+``axi_wstrb`` bits 3:2, and ``axi_bresp`` and ``axi_rresp`` are tied to
+OKAY. Sign-off lists them as unread inputs and constant outputs.
+
+These figures agree with the port slacks of run 51. Its sign-off counts the
+fabric's 1,000 ps from the register nearest the mean ``cfg_clk`` arrival
+(``u_cfg_regs.axi_rdata[13]`` at SS and ``u_cfg_regs.axi_rdata[12]`` at FF),
+which the clock reaches 58.3 to 66.2 ps before ``axi_clk`` at SS and 33.3 to
+37.5 ps before it at FF. It also drives every input, ``clk`` included,
+through ``BUFx4_ASAP7_75t_L``. Measured with that driving cell kept, the
+figures give every bus's worst setup and hold slack in sign-off, after the
+budgets, the clock uncertainty and these offsets, within 6.7 ps at SS and
+3.9 ps at FF. The rest is the difference in common path pessimism between
+the clock paths to that register and to ``axi_clk``. The driving cell adds
+its delay into the pin, 2 to 17 ps, to the input figures and 10 to 29 ps
+to the delay from ``clk`` to ``axi_clk``, and leaves the outputs unchanged.
+
+The timing models cannot carry these figures, because the model writer
+makes arcs only against clocks defined at a pin of the block. With
+``cfg_clk`` defined at ``axi_clk`` as well, it writes arcs that name
+``axi_clk`` but count from the edge at ``clk``, together with an arc of
+``axi_clk`` from itself.
+
 Resets
 ------
 
@@ -433,6 +514,8 @@ File                                Contents
 ``LEVEL_CORNER.spef``               extracted parasitics at SS, TT and FF
 ``LEVEL.MODE.CORNER.sdc``           constraints of ``func`` and ``shift`` at SS and FF, as sign-off
                                     applies them
+``helenium_axi_timing_CORNER.txt``  AXI4-Lite setup, hold and output delays against ``axi_clk`` at SS
+                                    and FF (AXI4-Lite timing at axi_clk)
 ``manifest.csv``                    every file with its size, SHA-256, level, corner or mode, the
                                     commit and the sign-off report that it came from
 =================================== ==================================================================
@@ -448,6 +531,15 @@ one that is cut off (``make check-liberty-bad``), and it did so in the
 resolved against the register nearest the mean clock arrival, so they can be
 read without the procedures that the sign-off command adds to SDC. The top's ``shift`` files carry the link clock copies
 with the partition's measured shift latency of their corner.
+
+The AXI4-Lite tables are written one corner to a session by
+``scripts/axi_timing.tcl``. It stops with an error, and writes no table,
+when no generated clock is defined at ``axi_clk``, when the constraints'
+AXI4-Lite delays are not where it expects them, or when a port has no timed
+path and sign-off does not list it as unread or constant. On constraints
+without the ``axi_clk`` clock it fails as it must (``make
+check-axi-timing-bad``, run by ``make handoff``). The tables and that check
+came after release 1.0, whose manifest therefore does not list them.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same, and the corners differ in their cell libraries only.
@@ -468,14 +560,12 @@ Open items
 
 - Neither Liberty model of the top has arcs for the AXI4-Lite ports,
   ``cfg_rst_n`` or ``axi_clk``. Their registers run on ``cfg_clk``, which is
-  generated inside the block, and the model writer wrote no arcs for them.
-  These ports are met in the top's sign-off against the budgets above, and
-  the fabric must be timed against the budgets, not against the model.
+  generated inside the block, and the model writer makes arcs only against
+  clocks defined at a pin of the block. These ports are met in the top's
+  sign-off against the budgets above, and the fabric is timed against the
+  tables in AXI4-Lite timing at axi_clk, not against the model.
 - The top's model of the link ports takes the partition's link tree as ideal
   (see Clocks).
-- The delay from ``clk`` to the ``axi_clk`` pin was not measured, so how far
-  the forwarded edge lies from the mean arrival at the AXI4-Lite registers
-  is not known.
 - Top models at TT are not made, and flat timing at TT was not run.
 - The outline is 2.76 times as tall as wide, not three, and the block places
   153,727 cells against the planned 114,000 (README).

@@ -31,15 +31,16 @@ HANDOFF_FILES = \
   helenium/helenium.lef,helenium,-,written,$(TOP_RUN)/layout/final.odb \
   $(foreach corner,SS FF,helenium/helenium_$(corner).lib,helenium,$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+$(TOP_SDC)) \
   $(foreach corner,SS TT FF,helenium/helenium_$(corner).spef,helenium,$(corner),copied,$(TOP_RUN)/parasitics/$(corner).spef) \
-  $(foreach mode,func shift,$(foreach corner,SS FF,helenium/helenium.$(mode).$(corner).sdc,helenium,$(mode)/$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+constraints/helenium.$(mode).sdc))
+  $(foreach mode,func shift,$(foreach corner,SS FF,helenium/helenium.$(mode).$(corner).sdc,helenium,$(mode)/$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+constraints/helenium.$(mode).sdc)) \
+  $(foreach corner,SS FF,helenium/helenium_axi_timing_$(corner).txt,helenium,$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+$(TOP_SDC)+signoff/helenium.toml)
 
 comma := ,
 HANDOFF_SOURCES = $(sort $(subst +, ,$(foreach entry,$(HANDOFF_FILES),$(lastword $(subst $(comma), ,$(entry))))))
 HANDOFF_WRITTEN = $(foreach entry,$(HANDOFF_FILES),$(if $(findstring $(comma)written$(comma),$(entry)),$(HANDOFF)/$(firstword $(subst $(comma), ,$(entry)))))
 
-.PHONY: handoff check-liberty-bad pin-map
+.PHONY: handoff check-liberty-bad check-axi-timing-bad pin-map
 
-handoff: $(HANDOFF_SOURCES) check-liberty-bad $(HANDOFF_WRITTEN)
+handoff: $(HANDOFF_SOURCES) check-liberty-bad check-axi-timing-bad $(HANDOFF_WRITTEN)
 	mkdir -p $(PORT_OUT) $(TOP_OUT)
 	for entry in $(HANDOFF_FILES); do \
 	  IFS=, read -r file level view how sources <<< "$$entry"; \
@@ -70,6 +71,20 @@ $(TOP_OUT)/helenium_%.lib: $(TOP_RUN)/layout/final.odb $(TOP_RUN)/parasitics/%.s
 $(TOP_OUT)/helenium.lef: $(TOP_RUN)/layout/final.odb scripts/top_lef.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW_ODB=$< VIEW_LEF=$@ openroad -no_init -no_splash -exit scripts/top_lef.tcl 2>&1 | tee $(HANDOFF_WORK)/helenium.lef.log
+
+# AXI4-Lite figures against the edge at the axi_clk pin, which the models
+# can't carry, one corner to a session
+# $(1) corner, $(2) constraints, $(3) output
+define axi_timing
+	VIEW_LIBS="$(call corner_libs,$(1)) $(call port_lib,$(1))" VIEW_ODB=$(TOP_RUN)/layout/final.odb \
+	  VIEW_SPEF=$(TOP_RUN)/parasitics/$(1).spef VIEW_SDC=$(2) VIEW_CORNER=$(1) SIGNOFF_CONFIG=signoff/helenium.toml VIEW_OUT=$(3) \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/axi_timing.tcl
+endef
+
+$(TOP_OUT)/helenium_axi_timing_%.txt: $(TOP_RUN)/layout/final.odb $(TOP_RUN)/parasitics/%.spef $(TOP_SDC) \
+    $(call port_lib,SS) $(call port_lib,FF) signoff/helenium.toml scripts/axi_timing.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call axi_timing,$*,$(TOP_SDC),$@) 2>&1 | tee $(HANDOFF_WORK)/helenium_axi_timing_$*.log
 
 # constraints of a mode as sign-off applies them at a corner, with every port
 # delay resolved against the register nearest the mean clock arrival
@@ -104,6 +119,20 @@ check-liberty-bad: $(PORT_DIR)/helenium_port_slow.lib
 	    echo "the Liberty check passed $$lib.lib"; exit 1; \
 	  fi; \
 	done
+
+# the AXI4-Lite figures from constraints without the forwarded clock, which
+# must stop on the missing clock
+check-axi-timing-bad: $(TOP_RUN)/layout/final.odb $(TOP_RUN)/parasitics/SS.spef $(TOP_SDC) $(call port_lib,SS) \
+    signoff/helenium.toml scripts/axi_timing.tcl
+	mkdir -p $(HANDOFF_WORK)
+	grep -v -e '-name axi_clk ' $(TOP_SDC) > $(HANDOFF_WORK)/no_axi_clock.sdc
+	test "$$(grep -c 'create_generated_clock' $(HANDOFF_WORK)/no_axi_clock.sdc)" = 1
+	rm -f $(HANDOFF_WORK)/no_axi_clock.txt
+	if $(call axi_timing,SS,$(HANDOFF_WORK)/no_axi_clock.sdc,$(HANDOFF_WORK)/no_axi_clock.txt) > $(HANDOFF_WORK)/no_axi_clock.log 2>&1; then \
+	  echo "the AXI4-Lite timing passed without the axi_clk clock"; exit 1; \
+	fi
+	grep 'no generated clock is defined at the axi_clk pin' $(HANDOFF_WORK)/no_axi_clock.log
+	test ! -e $(HANDOFF_WORK)/no_axi_clock.txt
 
 # pin tables of both levels for the integration notes
 pin-map: $(TOP_OUT)/helenium.lef $(PORT_DIR)/helenium_port.lef
