@@ -13,7 +13,7 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 10,helenium,64,detailed placement,51152,31035,0.71,0.000,0.000,,0.100,,sizing trial; strip sized by its band of logic
 11,helenium_port,96,detailed placement,20285,3034,0.60,0.045,0.000,0.035,0.099,,ENTRIES from the RTL; see placed-timing.rst
 11,helenium,96,detailed placement,66273,34144,0.71,0.051,0.000,0.012,0.099,,ENTRIES from the RTL; see placed-timing.rst
-12,helenium_port,64,detailed placement,19244,2925,0.61,0.043,0.000,-0.009,,,commit a9c6c48: four allocation slots, reset-gated readies
+12,helenium_port,64,detailed placement,19244,2925,0.61,0.043,0.000,-0.009,,,"commit a9c6c48: four allocation slots, reset-gated readies"
 12,helenium,64,detailed placement,,31296,0.72,0.052,0.000,0.012,,,commit a9c6c48; top on the placed partition's abstract
 12,helenium_port,64,placement,,,,0.000,0.000,-0.009,,,scan chains stitched after global placement; two corners; see scan-chains.rst
 12,helenium_port,64,clock tree,,,,0.019,0.000,0.009,,,regional gate at the clock pin; latency 179 ps skew 5 ps
@@ -62,3 +62,6 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 51,helenium,64,sign-off,60781,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 29 passed and recorded; clean make signoff of b49e09b; routing repair rerouted net97904 in one round; IR 1.63% VDD and 1.71% VSS
 52,helenium,64,sign-off,,,,,,,,0,drc only with --seed 1 on the layout of b49e09b: PASS on 106 windows; 154 of 532 with run 51's draw
 53,helenium,64,sign-off,,,,,,,,0,drc only with --seed 2 on the layout of b49e09b: PASS on 107 windows; 185 of 532
+54,helenium,64,bench,,,,,,,,,bench of ECO 1's testbench on the frozen RTL of b49e09b: FAIL; run reset_link 54 errors (M9: commands behind a link reset on entry 63 with resets of 16 to 56 link cycles); the other eleven runs pass
+55,helenium_eco1,64,ECO,60785,31939,0.66,,,,,0,ECO 1 on run 51's routed database: 4 AND2x2 in fill sites beside the command valid registers; 12 nets routed again; router 6 markers then 0; routing repair had nothing to repair
+56,helenium_eco1,64,sign-off,60785,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 30 passed and recorded; working build of 61af0b4; frozen keeps pass (4 added; 0 moved; 0 removed; 22 nets rerouted); equivalence with the resynthesized patched RTL; mutants 28 of 30
