@@ -65,3 +65,9 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 54,helenium,64,bench,,,,,,,,,bench of ECO 1's testbench on the frozen RTL of b49e09b: FAIL; run reset_link 54 errors (M9: commands behind a link reset on entry 63 with resets of 16 to 56 link cycles); the other eleven runs pass
 55,helenium_eco1,64,ECO,60785,31939,0.66,,,,,0,ECO 1 on run 51's routed database: 4 AND2x2 in fill sites beside the command valid registers; 12 nets routed again; router 6 markers then 0; routing repair had nothing to repair
 56,helenium_eco1,64,sign-off,60785,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 30 passed and recorded; working build of 61af0b4; frozen keeps pass (4 added; 0 moved; 0 removed; 22 nets rerouted); equivalence with the resynthesized patched RTL; mutants 28 of 30
+57,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS with --release: 28 passed; release run of acfab71 (release 1.1); layout identical to run 50; mutants 30 of 30
+58,helenium_eco1,64,sign-off,60785,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS with --release: 31 passed; release run of acfab71 (release 1.1); frozen top rebuilt with run 51's DEF checksum; every own check passed
+59,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 1 on the layout of release 1.1: PASS on 106 windows; 154 of 532 with run 58's draw
+60,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 2 on the layout of release 1.1: PASS on 107 windows; 185 of 532
+61,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 3 on the layout of release 1.1: PASS on 106 windows; 207 of 532
+62,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 4 on the layout of release 1.1: PASS on 105 windows; 225 of 532

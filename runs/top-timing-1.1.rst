@@ -3,7 +3,8 @@ Top of b49e09b against release 1.0: setup margin and wire
 
 The top of ``b49e09b`` (run 51) was placed afresh from the netlist of the M8
 fix in the floorplan of release 1.0 (run 47), with the same outline, macro
-and partition places, pins and power grid. Its setup slack at SS fell from
+and partition places and power grid, and the same pins except ``req_data``,
+which lie 0.576 um higher. Its setup slack at SS fell from
 +85.3 to +59.6 ps, its routed wire rose from 708.6 to 761.7 mm (7.5%) and
 global routing overflowed by 158 tracks. This record compares the two
 routed layouts from their sign-off outputs, with the layout of ``b49e09b``
