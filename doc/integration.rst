@@ -11,16 +11,44 @@ row along the south edge, below the column. Ports, formats and the rules that
 hold at them are specified in the interface document (Helenium-SBC
 interface).
 
-These notes describe release 1.0, commit ``d7cb105``. Figures name their
+These notes describe release 1.1, commit ``acfab71``. Figures name their
 source. Every figure of the final layouts comes from the ``make signoff`` of
-release 1.0, which rebuilt both levels from a clean checkout. Sign-off
-figures are those of its whole runs, run 46 (partition) and run 47 (top) of
-the run table, both of which passed with the release checks, and so did
-every project check that ran after them. Clock tree figures come from the
-clock report of the same layouts (``make check-clocks``, SS, extracted by
-the layout flow) and from the trunk plan of that ``make signoff``
-(``make trunk-plan``, described in Helenium-SBC clocking). Figures that rest
-on the typical-only register-file model are marked as estimates.
+release 1.1, which rebuilt both levels from a clean checkout, ECO 1
+included. Sign-off figures are those of its whole runs, run 57 (partition)
+and run 58 (the top after ECO 1, level ``helenium_eco1``) of the run table,
+both of which passed with the release checks, and so did every project check
+that ran after them. Clock tree figures come from the clock report of the
+same layouts (``make check-clocks``, SS, extracted by the layout flow) and
+from the trunk plan of that ``make signoff`` (``make trunk-plan``, described
+in Helenium-SBC clocking). Figures that rest on the typical-only
+register-file model are marked as estimates.
+
+Changes from release 1.0
+------------------------
+
+The partition is that of release 1.0. Its netlist and layout are unchanged
+(the same DEF), and so are its views and figures. The top is the frozen
+design of commit ``b49e09b`` with ECO 1 on its routed database:
+
+- Fault M8 (Helenium-SBC design review) is fixed in the top's RTL. The fix
+  added 381 cells to the synthesized netlist, and the top was placed and
+  routed afresh in the floorplan of release 1.0, with the same outline,
+  macro and partition places and power grid. Its setup slack at SS fell
+  from +85.3 to +59.6 ps and its routed wire grew by 7.5%. The run record
+  "Top of b49e09b against release 1.0: setup margin and wire" gives the
+  causes.
+- Fault M9 is fixed by ECO 1. Four AND gates clear a port's snoop command
+  register while that port's link is in reset, so a command waiting for
+  port N when its link reset starts is dropped (run record "ECO 1: commands
+  waiting at a link reset"). The ECO adds these 4 cells and keeps the
+  frozen top's ports, pins, outline, placement and clock tree.
+
+For the home die, the outline, the pin layers and sides, the power straps,
+the bump pattern and the port budgets are unchanged. The ``req_data`` pins
+lie 0.576 um higher than in release 1.0, in the same stretch of the west
+edge, because the pin placer ran again on the new placement. The clock
+arrivals to balance to moved by 2 to 13 ps. The AXI4-Lite timing at
+``axi_clk`` is new in this release.
 
 Outline
 -------
@@ -28,22 +56,24 @@ Outline
 ============================= =========================================== ==========
 Item                          Value                                       Source
 ============================= =========================================== ==========
-die                           135.864 x 374.760 um, 50,916 um2            run 47
-core                          131.544 x 370.440 um, margins of 2.16 um    run 47
-placement grid                sites of 0.054 um, rows of 0.27 um          run 47
-partition ``helenium_port``   71.280 um square, four copies, orientation  run 46,
-                              N, lower-left corners at x 55.944 and y     run 47
+die                           135.864 x 374.760 um, 50,916 um2            run 58
+core                          131.544 x 370.440 um, margins of 2.16 um    run 58
+placement grid                sites of 0.054 um, rows of 0.27 um          run 58
+partition ``helenium_port``   71.280 um square, four copies, orientation  run 57,
+                              N, lower-left corners at x 55.944 and y     run 58
                               301.344, 218.160, 135.024 and 51.840
                               (``u_port0`` to ``u_port3``)
-channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 47
+channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 58
                               the partitions are snapped to the rows
-register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 47
+register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 58
                               and four ``fakeregfile_128x64``
                               (8.36 x 33.6 um), halos of 2 um
 ============================= =========================================== ==========
 
-The outline is 2.76 times as tall as wide. The plan (Helenium-SBC design
-specification, Sizes as built) derives it from the partitions.
+The outline and the places of the partitions and register files are those
+of release 1.0. The outline is 2.76 times as tall as wide. The plan
+(Helenium-SBC design specification, Sizes as built) derives it from the
+partitions.
 
 The register files are fixed where the table gives, with orientations as in
 DEF (``FN`` is mirrored about the vertical axis). Each scoreboard's two banks
@@ -72,15 +102,15 @@ Pins
 ----
 
 Every signal pin lies on the outline. The table is the output of
-``scripts/pin_map.py`` on the top's hand-off LEF of release 1.0, which
-``make handoff`` writes from the sign-off database of run 47. Positions run
+``scripts/pin_map.py`` on the top's hand-off LEF of release 1.1, which
+``make handoff`` writes from the sign-off database of run 58. Positions run
 along the edge from the south-west corner, as y on the west and east edges
 and as x on the north edge. No pin lies on the south edge.
 
 ===== ================== === ===== ===== ======== =======
 Edge  Port               Dir Width Layer From, um To, um
 ===== ================== === ===== ===== ======== =======
-west  ``req_data``       in  128   M4    279.756  291.948
+west  ``req_data``       in  128   M4    280.332  292.524
 west  ``req_valid``      in  1     M4    190.476  190.476
 west  ``req_ready``      out 1     M4    190.380  190.380
 west  ``rst_n``          in  1     M4    187.788  187.788
@@ -186,25 +216,30 @@ own registers to the same arrival. The arrivals to balance to are:
 =================================== =========== =========== ================================
 Clock, registers                    SS, ps      FF, ps      Source
 =================================== =========== =========== ================================
-``clk``, the top's own registers    336.2       201.5       run 47, port skew
-``clk``, partition registers from   167.8       99.4        run 46, port skew
+``clk``, the top's own registers    338.6       203.8       run 58, port skew
+``clk``, partition registers from   167.8       99.4        run 57, port skew
 the partition's pin
-``clk`` at the partition pins       153.5 to    97.9 to     trunk plan, top ``func``
-                                    158.1       102.2
-``cfg_clk``, the AXI4-Lite          509.9       292.3       run 47, port skew
+``clk`` at the partition pins       166.1 to    106.6 to    trunk plan, top ``func``
+                                    167.6       108.3
+``cfg_clk``, the AXI4-Lite          519.0       298.2       run 58, port skew
 registers
-``pN_lnk_clk``, link registers      167.9       100.4       run 46, port skew
+``pN_lnk_clk``, link registers      167.9       100.4       run 57, port skew
 from the partition's pin
-``pN_lnk_clk`` at the partition     3.2 to 3.3  1.6 to 1.9  trunk plan, flat link tree
+``pN_lnk_clk`` at the partition     3.2 to 3.7  1.6 to 1.8  trunk plan, flat link tree
 pins                                                        less the partition's own
 =================================== =========== =========== ================================
 
+The partition's figures are those of release 1.0. Against it, the top's
+mean on ``clk`` is 2.4 ps later at SS, the mean on ``cfg_clk`` 9.1 ps later
+and the partition pins 9.5 to 13.1 ps later, because the top's clock tree
+was built again with its new placement.
+
 The top's port budgets on ``clk`` count from its own registers. Every port
-register of the top lies within 19.2 ps of their mean at SS, against the
-sign-off limit of 50 ps (run 47), and the partitions' flops lie within the
-block's skew of them. The clock report of run 47 gives 383.2 ps as
-the latest arrival at a top flop, against the limit of 600 ps, 52.4 ps of
-skew over the block and 2.9 ps between the four partition taps.
+register of the top lies within 15.7 ps of their mean at SS, against the
+sign-off limit of 50 ps (run 58), and the partitions' flops lie within the
+block's skew of them. The clock report of the top's layout gives 377.7 ps as
+the latest arrival at a top flop, against the limit of 600 ps, 34.9 ps of
+skew over the block and 1.7 ps between the four partition taps.
 
 The link ports count from the mean arrival at the partition's link
 registers, about 168 ps after ``pN_lnk_clk`` at SS and 100 ps at FF, and the
@@ -212,7 +247,7 @@ adapter must balance to that. Both Liberty models take the partition's link tree
 ideal, so in a timing run with the models the link registers appear to be
 clocked at the pin, and the adapter's clock must then be taken at the pin
 as well. The link trees measure 183.8 ps of latency and 6.3 ps of skew in
-the partition's clock report (run 46).
+the partition's clock report, as in release 1.0.
 
 Port budgets
 ------------
@@ -247,34 +282,33 @@ without clock latency, and they carry no hold or removal check. The same
 bound holds from ``scan_en`` to the link clocks in ``func``. Constraint
 reasons are given in Helenium-SBC constraints, section Exceptions.
 
-The top's sign-off timing, with these budgets, ended with 85.3 ps of setup
-slack at SS and 9.1 ps of hold slack in the worst mode and corner, ``func``
-at FF (run 47). Flat timing of the top with its four partitions as gate
-netlists (``make flat-timing``, in the same ``make signoff``) passed in both
-modes at both corners:
+The top's sign-off timing, with these budgets, ended with 59.6 ps of setup
+slack at SS and 6.0 ps of hold slack in the worst mode and corner, ``shift``
+at FF (run 58). The partition's ended with 16.0 ps and 3.5 ps, as in
+release 1.0 (run 57). Flat timing of the top with its four partitions as
+gate netlists (``make flat-timing``, in the same ``make signoff``) passed
+in both modes at both corners:
 
 ===== ====== ========== =========
 Mode  Corner Setup, ps  Hold, ps
 ===== ====== ========== =========
-func  SS     +90.2      +19.0
-func  FF     +299.1     +9.6
-shift SS     +358.3     +21.1
-shift FF     +630.2     +5.0
+func  SS     +59.6      +27.1
+func  FF     +285.0     +7.7
+shift SS     +337.6     +27.6
+shift FF     +621.4     +5.2
 ===== ====== ========== =========
 
 The flat run counts the port delays of a clock from the register nearest the
 mean arrival at the top's own registers, as the top's sign-off does with the
 partitions as macros. A link clock reaches only partition registers, so its
-delays count from the partition's link registers. The worst hold path in
-``func`` at SS runs from ``req_data[119]`` into the intake's request
-register ``u_intake.slot[1][29]``, with 19.0 ps of slack against 19.8 ps in
-the top's sign-off. The ``make signoff`` of commit ``c1eec90`` (runs 38 and
-39) took the mean over every register on ``clk``, the partitions' included,
-and chose a register inside ``u_port1`` as the ``clk`` reference. Its early
-arrival in ``func`` at SS was 286.8 ps, against 310.0 ps for the top's
-reference (``u_response.rsp_data[1]``). The input delays on ``clk``
-therefore started 23.2 ps early, and the same data paths missed hold at SS
-by 4.2 ps in ``func`` and 6.2 ps in ``shift``.
+delays count from the partition's link registers. A mean taken over the
+partitions' registers as well would pick a reference inside a partition,
+whose clock arrives earlier, and start every input delay on ``clk`` early
+(run record "Release 1.0", section Flat timing). The worst setup path is
+the top's own, the reissue counter of ``u_cfg_regs``, as in the top's
+sign-off. The worst hold path in ``func`` at SS runs from ``req_data[121]``
+into the intake's request register ``u_intake.slot[1][31]``, with 27.1 ps
+of slack against 26.1 ps in the top's sign-off.
 
 AXI4-Lite timing at axi_clk
 ---------------------------
@@ -288,10 +322,12 @@ until its hold time after it, and a negative hold lets it change before the
 edge. An output changes no earlier than its minimum and is stable no later
 than its maximum after the edge. A bus is given by its worst bit.
 
-The figures come from run 51, the recorded sign-off of commit ``b49e09b``,
-with its routed database and parasitics and the partition model and cell
-libraries of each corner, in ``func``. Like the timing models they count
-from the pins, so the inputs switch with ideal edges and no driving cell.
+The figures come from run 58, the sign-off of the top after ECO 1, with its
+routed database and parasitics and the partition model and cell libraries
+of each corner, in ``func``. They equal those of the frozen top (run 51),
+because ECO 1 changes no AXI4-Lite path and keeps the clock tree. Like the
+timing models they count from the pins, so the inputs switch with ideal
+edges and no driving cell.
 Every output, ``axi_clk`` included, carries 10 fF, and the constraints' 5%
 on-chip variation applies. The clock paths to ``axi_clk`` and to the
 registers share the path from ``clk`` through the ``cfg_clk`` buffer
@@ -338,8 +374,9 @@ The bits that the tables leave out have no timed path. No register reads
 ``axi_wstrb`` bits 3:2, and ``axi_bresp`` and ``axi_rresp`` are tied to
 OKAY. Sign-off lists them as unread inputs and constant outputs.
 
-These figures agree with the port slacks of run 51. Its sign-off counts the
-fabric's 1,000 ps from the register nearest the mean ``cfg_clk`` arrival
+These figures agree with the port slacks of run 58, which equal those of
+run 51 on every AXI4-Lite port. The sign-off counts the fabric's 1,000 ps
+from the register nearest the mean ``cfg_clk`` arrival
 (``u_cfg_regs.axi_rdata[13]`` at SS and ``u_cfg_regs.axi_rdata[12]`` at FF),
 which the clock reaches 58.3 to 66.2 ps before ``axi_clk`` at SS and 33.3 to
 37.5 ps before it at FF. It also drives every input, ``clk`` included,
@@ -396,8 +433,9 @@ In ``shift``, ``scan_mode`` and ``scan_en`` are held high, ``clk`` clocks
 every register at 100 MHz and every regional clock gate is held open. Each
 scan flop passes on the complement of what it holds, so a chain of odd
 length returns its input inverted. The chains are listed by the flow in
-``build/helenium/scan_chains.txt`` and ``build/helenium_port/scan_chains.txt``
-for the layouts of runs 46 and 47.
+``build/helenium/scan_chains.txt`` and ``build/helenium_port/scan_chains.txt``.
+ECO 1 adds no flop and keeps the frozen top's chains, so the top's list is
+that of the frozen top. The chain lengths are those of release 1.0.
 
 ========= ========================== ========= ============ ========
 Bits      Chain                      Clock     Flops        Inverts
@@ -411,9 +449,9 @@ Bits      Chain                      Clock     Flops        Inverts
 
 The longest chain sets the shift time, 7,539 cycles of 10 ns or about 75 us
 for one load. ``make scan-shift`` shifts a pattern through every chain of
-the routed netlists of both levels, and passed on these layouts in the same
-``make signoff``. The synchronizer flops are not on any
-chain.
+the routed netlists of the partition and of the top after ECO 1, and
+passed on these layouts in the same ``make signoff``. The synchronizer
+flops are not on any chain.
 
 Power
 -----
@@ -454,24 +492,25 @@ further apart, invalidates the drop figures below.
 ======================= ========== ============================== ==========
 Item                    Limit      Measured                       Source
 ======================= ========== ============================== ==========
-static drop, partition  1.0%       0.14% (0.96 mV), ``VSS``       run 46
-static drop, top,       2.0%       1.63% (11.4 mV), worst at the  run 47
+static drop, partition  1.0%       0.14% (0.96 mV), ``VSS``       run 57
+static drop, top,       2.0%       1.63% (11.4 mV), worst at the  run 58
 ``VDD``                            intake register file at
                                    (8.446, 356.592) um
-static drop, top,       2.0%       1.71% (11.9 mV), worst at the  run 47
+static drop, top,       2.0%       1.71% (11.9 mV), worst at the  run 58
 ``VSS``                            data buffer's register file
                                    ``u_ram3`` at
                                    (127.516, 20.640) um
 both levels             3.0%       1.84%                          ``make ir-total``
 ======================= ========== ============================== ==========
 
-The two levels' drops add, and their sum stays within the 3% per rail of the
-specification. The workload run of the testbench gives 156.2 mW at TT
-(run 47), of which the register files take 99.5 mW and the partitions
-37.2 mW (9.29 mW each, run 46). The register files' share is an estimate. Of
-it, 76.5 mW comes from their typical Liberty and 23.0 mW from the
-specification's 1.5 mW for each 64x64 and 2.0 mW for each 128x64 macro,
-since sign-off counts both.
+The two levels' drops add, and their sum stays within the 3% per rail of
+the specification. The drops equal those of release 1.0 to two decimals.
+The workload run of the testbench gives 156.6 mW at TT (run 58, against
+156.2 mW in release 1.0), of which the register files take 99.5 mW and
+the partitions 37.2 mW (9.29 mW each, run 57). The register files' share
+is an estimate. Of it, 76.5 mW comes from their typical Liberty and
+23.0 mW from the specification's 1.5 mW for each 64x64 and 2.0 mW for
+each 128x64 macro, since sign-off counts both.
 
 Keep-outs and routing
 ---------------------
@@ -488,9 +527,12 @@ The column of 6.48 um east of the partitions holds the link port buffers.
 Hand-off views
 --------------
 
-The views of release 1.0 were written by ``make handoff`` on the build of
-its ``make signoff``, from the layouts and sign-off outputs of runs 46 and
-47. The manifest lists 27 files, each from commit ``d7cb105`` and a sign-off
+The views of release 1.1 were written by ``make handoff`` on the build of
+its ``make signoff``, from the layouts and sign-off outputs of runs 57
+(partition) and 58 (the top after ECO 1). The top's views are of the cell
+``helenium``, the name that the home die instantiates, although its
+sign-off level is ``helenium_eco1``. The manifest lists 29 files, 14 of the
+partition and 15 of the top, each from commit ``acfab71`` and a sign-off
 run that passed. All five timing models (the partition's at SS, TT and FF
 and the top's at SS and FF) read back with their clock pins.
 
@@ -527,10 +569,11 @@ every arc. Each model is read back and its clock pins are checked (``clk``
 and ``lnk_clk`` in the partition, ``clk`` and the four link clocks in the
 top). The check fails, as it must, on a model without its link clock and on
 one that is cut off (``make check-liberty-bad``), and it did so in the
-``make handoff`` of release 1.0. The constraint files hold every port delay
+``make handoff`` of release 1.1. The constraint files hold every port delay
 resolved against the register nearest the mean clock arrival, so they can be
-read without the procedures that the sign-off command adds to SDC. The top's ``shift`` files carry the link clock copies
-with the partition's measured shift latency of their corner.
+read without the procedures that the sign-off command adds to SDC. The
+top's ``shift`` files carry the link clock copies with the partition's
+measured shift latency of their corner.
 
 The AXI4-Lite tables are written one corner to a session by
 ``scripts/axi_timing.tcl``. It stops with an error, and writes no table,
@@ -538,8 +581,9 @@ when no generated clock is defined at ``axi_clk``, when the constraints'
 AXI4-Lite delays are not where it expects them, or when a port has no timed
 path and sign-off does not list it as unread or constant. On constraints
 without the ``axi_clk`` clock it fails as it must (``make
-check-axi-timing-bad``, run by ``make handoff``). The tables and that check
-came after release 1.0, whose manifest therefore does not list them.
+check-axi-timing-bad``, run by ``make handoff``), and it did so in the
+``make handoff`` of release 1.1. The tables and that check came after
+release 1.0, whose manifest therefore does not list them.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same, and the corners differ in their cell libraries only.
@@ -568,14 +612,21 @@ Open items
   (see Clocks).
 - Top models at TT are not made, and flat timing at TT was not run.
 - The outline is 2.76 times as tall as wide, not three, and the block places
-  153,727 cells against the planned 114,000 (README).
-- DRC runs on a sample of windows at each level, 36 of 64 in the
-  partition and 107 of 532 in the top (runs 46 and 47). On layouts
-  identical to these, the default draw and four further seeds together
-  checked all 64 windows of the partition, and the default draw and two
-  further seeds 185 of the top's 532 (runs 40 to 45).
-- Two mutants survive at the top and one in the partition (runs 46 and 47).
-- Release 1.0 carries fault M8 (Helenium-SBC design review). A reissue
-  request that a partition raises before its entry ends can make the top
-  reissue the entry's next request early and spend that request's retry.
-  The fix came after the release (README).
+  154,317 cells (23,383 in each partition and 60,785 in the top) against
+  the planned 114,000 (README).
+- Sign-off's DRC checks a draw of windows. On the top of release 1.1 the
+  release run's draw and four further seeds checked 225 of its 532 windows,
+  and all passed (runs 58 to 62). All 64 windows of the partition were
+  checked on release 1.0, whose partition layout this is.
+- Two mutants survive at the top and none in the partition (runs 57 and
+  58). Top mutant 12 is equivalent. Top mutant 8 is argued unreachable from
+  the top by cycle count, which is not a proof, and the testbench's check
+  that no port sends a reissue snoop sooner than its request's time-out
+  allows never fired on the ECO's RTL.
+- Release 1.0 carries faults M8 and M9 (Helenium-SBC design review), which
+  this release fixes. With M8 a reissue request that a partition raises
+  before its entry ends can make the top reissue the entry's next request
+  early and spend that request's retry. With M9 a snoop command that waits
+  in the top when its port's link reset starts crosses the link once the
+  reset ends, for a request that then ends with status 2 or is answered by
+  the die.

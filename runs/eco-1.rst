@@ -1,5 +1,5 @@
 ECO 1: commands waiting at a link reset
-======================================
+=======================================
 
 This record covers fault M9, found on the frozen top of commit ``b49e09b``,
 and its fix as a functional ECO on that top's routed database.
