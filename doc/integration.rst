@@ -615,8 +615,8 @@ Open items
   154,317 cells (23,383 in each partition and 60,785 in the top) against
   the planned 114,000 (README).
 - Sign-off's DRC checks a draw of windows. On the top of release 1.1 the
-  release run's draw and four further seeds checked 225 of its 532 windows,
-  and all passed (runs 58 to 62). All 64 windows of the partition were
+  release run's draw and six further seeds checked 247 of its 532 windows,
+  and all passed (runs 58 to 64). All 64 windows of the partition were
   checked on release 1.0, whose partition layout this is.
 - Two mutants survive at the top and none in the partition (runs 57 and
   58). Top mutant 12 is equivalent. Top mutant 8 is argued unreachable from

@@ -56,7 +56,7 @@ DRC windows
 -----------
 
 Sign-off's DRC runs the deck on a draw of the die's 10 um windows. Seeds 1
-to 4 were run with ``--only drc``, each in a folder of its own, on the
+to 6 were run with ``--only drc``, each in a folder of its own, on the
 working build's layout of the ECO level, whose DEF has the checksum of the
 release run's. ``scripts/drc_windows.py`` reads back the windows of each:
 
@@ -67,16 +67,19 @@ release run's. ``scripts/drc_windows.py`` reads back the windows of each:
    seed 2 (run 60):      107 windows, 185 of 532 so far
    seed 3 (run 61):      106 windows, 207 of 532 so far
    seed 4 (run 62):      105 windows, 225 of 532 so far
+   seed 5 (run 63):      105 windows, 239 of 532 so far
+   seed 6 (run 64):      106 windows, 247 of 532 so far
 
 Every run passed. The draws overlap more than random ones would, so each
-further seed adds fewer windows; 307 of the top's 532 windows are still
-unchecked on this layout. The partition's layout is unchanged, and all 64 of
+further seed adds fewer windows, and 285 of the top's 532 windows are still
+unchecked on this layout. Seeds 7 and 8 were started and stopped unfinished
+at the end of the session. The partition's layout is unchanged, and all 64 of
 its windows were checked on release 1.0.
 
 Not checked
 -----------
 
-- 307 of the top's 532 DRC windows.
+- 285 of the top's 532 DRC windows.
 - The frozen top's own sign-off was not run again. It stands from runs 50
   and 51, and the release run checked that the frozen top's final DEF is
   the one those runs signed off.

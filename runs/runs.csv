@@ -71,3 +71,5 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 60,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 2 on the layout of release 1.1: PASS on 107 windows; 185 of 532
 61,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 3 on the layout of release 1.1: PASS on 106 windows; 207 of 532
 62,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 4 on the layout of release 1.1: PASS on 105 windows; 225 of 532
+63,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 5 on the layout of release 1.1: PASS on 105 windows; 239 of 532
+64,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 6 on the layout of release 1.1: PASS on 106 windows; 247 of 532
