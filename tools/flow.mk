@@ -2,6 +2,9 @@ GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
+# the placer-router for the project's own scripts outside this folder
+LAYOUT_TOOL := $(LAYPNR)
+
 export FLOW_HOME ?= /opt/orfs/flow
 
 empty :=
