@@ -28,6 +28,12 @@ link_design
 set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# budgets that only synthesis reads, in a file beside the level's constraints
+set budgets [file join [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_TOP).synth.sdc]
+if {[file exists $budgets]} {
+  read_sdc $budgets
+}
+
 synthesize -stages $::env(SYNTH_STAGES)
 
 set reports $::env(SYNTH_REPORTS)
