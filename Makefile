@@ -22,6 +22,8 @@ PORT_SDC ?= constraints/helenium_port.func.sdc
 PORT_SHIFT_SDC ?= constraints/helenium_port.shift.sdc
 TOP_SDC ?= constraints/helenium.func.sdc
 TOP_SHIFT_SDC ?= constraints/helenium.shift.sdc
+# budgets that synthesis of the top alone reads, where the file exists
+TOP_SYNTH_SDC := $(wildcard constraints/helenium.synth.sdc)
 
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/*.mk))
 PORT_FLOW := flow/helenium_port/config.mk $(wildcard flow/helenium_port/*.tcl) $(FLOW_SCRIPTS)
@@ -94,7 +96,7 @@ PORT_VIEW_STAGE := $(if $(filter placed,$(PORT_VIEW_SOURCE)),views-port-placed,v
 
 # top, with the routed partition as a hardened block, through its own views
 synth-top: $(PORT_VIEW_STAGE)
-	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-top)
+	$(call stage,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_INPUTS) $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-top)
 
 floorplan-top: synth-top
 	$(call stage,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/synth.v $(TOP_SDC) $(PORT_VIEWS) $(TOP_FLOW) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-floorplan-top)
@@ -140,7 +142,7 @@ do-eco-src:
 	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_DIR)/src < $(ECO_PATCH)
 
 synth-eco: eco-src $(PORT_VIEW_STAGE)
-	$(call stage,$(ECO_DIR)/synth.sum,$(ECO_RTL) $(TOP_SDC) $(SYNTH_INPUTS) tools/eco.mk $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-eco)
+	$(call stage,$(ECO_DIR)/synth.sum,$(ECO_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_INPUTS) tools/eco.mk $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-eco)
 
 eco-top: route-top finish-top synth-eco
 	$(call stage,$(ECO_DIR)/eco.sum,$(TOP_DIR)/routed.odb $(TOP_RESULTS)/5_route.sdc eco/helenium_eco1.tcl flow/route_repair.tcl flow/helenium_eco1/config.mk $(TOP_FLOW) tools/eco.mk $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-eco-top)
@@ -312,9 +314,24 @@ ci-early: place-port synth-top synth-eco
 
 # floorplan and scan targets of the placed partition, and the check's own bad inputs
 .PHONY: check-floorplan-top
-check-floorplan-top: place-top
+check-floorplan-top: place-top check-floorplan-top-test
 	FLOORPLAN_LEFS=$(PORT_DIR)/helenium_port.lef FLOORPLAN_DEF=$(TOP_DIR)/placed.def \
 	  FLOORPLAN_CONFIG=flow/helenium/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The channel rule beside a band of macros and the symmetry rule of the
+# placed-design check, on the placed top moved by script to a floorplan with
+# the data buffer's band between u_port1 and u_port2 and the lower
+# partitions mirrored. That floorplan must pass the channel rule and a band
+# macro one row higher must fail it; the turned partitions must pass with the
+# partition's abstract and fail without its symmetry.
+TOP_BAND_DEF := $(BUILD)/constraints/floorplan_test/helenium_band.def
+.PHONY: check-floorplan-top-test
+check-floorplan-top-test: place-top
+	mkdir -p $(dir $(TOP_BAND_DEF))
+	awk -f tests/cases/floorplan_stacked_band.awk $(TOP_DIR)/placed.def > $(TOP_BAND_DEF)
+	tests/check_floorplan.sh $(TOP_BAND_DEF) flow/helenium/config.mk $(PORT_DIR)/helenium_port.lef
+	PLACER=$(LAYOUT_TOOL) THREADS=$(THREADS) BUILD=$(BUILD) LIB_FILES="$(VT_LIBS) $(MACRO_LIBS) $(PORT_DIR)/helenium_port_slow.lib" \
+	  tests/check_placed.sh $(TOP_BAND_DEF) $(PORT_DIR)/helenium_port.lef $(TOP_SDC)
 
 check-floorplan: place-port
 	FLOORPLAN_DEF=$(PORT_DIR)/placed.def FLOORPLAN_CONFIG=flow/helenium_port/config.mk \

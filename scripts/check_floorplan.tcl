@@ -264,12 +264,76 @@ if {$design eq "helenium"} {
   if {$names ne {u_port0 u_port1 u_port2 u_port3}} {
     lappend problems "order from the top is [join $names {, }]"
   }
-  for {set index 1} {$index < [llength $stack]} {incr index} {
-    set channel [microns [expr {[[[lindex $stack [expr {$index - 1}]] getBBox] yMin] - [[[lindex $stack $index] getBBox] yMax]}]]
-    if {$channel > 12.0} {
-      lappend problems [format "%.1f um channel above %s" $channel [[lindex $stack $index] getName]]
+
+  # channels to the blocks that face each partition from above and below
+  # A register file's keep-out counts into the channel. Every block that faces
+  # the partition is measured, not only the nearest, so that one macro of the
+  # band set higher or lower than the others still shows its own channel.
+  set halo_y [dict get [dict merge {MACRO_ROWS_HALO_Y ""} $settings] MACRO_ROWS_HALO_Y]
+  if {![string is double -strict $halo_y] || $halo_y < 0} {
+    lappend problems "MACRO_ROWS_HALO_Y must give the register files' keep-out in y, not '$halo_y'"
+    set halo_y 0
+  }
+  set keep_out [expr {round($halo_y * $dbu)}]
+  set channels {}
+  foreach inst $stack {
+    set box [$inst getBBox]
+    set inst_y [lindex [centre $box] 1]
+    foreach side {above below} {
+      set facing {}
+      foreach other [concat $stack $register_files] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]
+            || ($side eq "above") != ([lindex [centre $other_box] 1] > $inst_y)} {
+          continue
+        }
+        set margin [expr {$other in $register_files ? $keep_out : 0}]
+        if {$side eq "above"} {
+          set gap [expr {[$other_box yMin] - $margin - [$box yMax]}]
+        } else {
+          set gap [expr {[$box yMin] - [$other_box yMax] - $margin}]
+        }
+        lappend facing [list $gap $other]
+      }
+
+      # a block hidden behind a nearer one that overlaps it in x is no neighbour
+      set facing [lsort -integer -index 0 $facing]
+      set neighbours {}
+      foreach candidate $facing {
+        set candidate_box [[lindex $candidate 1] getBBox]
+        set hidden 0
+        foreach neighbour $neighbours {
+          set neighbour_box [[lindex $neighbour 1] getBBox]
+          if {[lindex $neighbour 0] < [lindex $candidate 0]
+              && [$neighbour_box xMin] < [$candidate_box xMax] && [$candidate_box xMin] < [$neighbour_box xMax]} {
+            set hidden 1
+          }
+        }
+        if {!$hidden} {
+          lappend neighbours $candidate
+        }
+      }
+
+      # upper block first, and a channel between partitions once, from the lower
+      foreach neighbour $neighbours {
+        lassign $neighbour gap other
+        if {$side eq "below" && $other in $stack} {
+          continue
+        }
+        set pair [list [$inst getName] [$other getName]]
+        if {$side eq "above"} {
+          set pair [lreverse $pair]
+        }
+        lappend channels [format "%s/%s %.3f" {*}$pair [microns $gap]]
+        if {$gap < 0} {
+          lappend problems [format "%s and %s overlap by %.3f um, keep-out included" {*}$pair [microns [expr {-$gap}]]]
+        } elseif {$gap > 12 * $dbu} {
+          lappend problems [format "%.3f um channel between %s and %s" [microns $gap] {*}$pair]
+        }
+      }
     }
   }
+
   foreach inst $stack {
     if {[microns [expr {[$die xMax] - [[$inst getBBox] xMax]}]] > 12.0} {
       lappend problems "[$inst getName] is not at the east edge"
@@ -302,7 +366,7 @@ if {$design eq "helenium"} {
     }
   }
   report_rule partitions [expr {[llength $stack] == 4 && [llength $problems] == 0}] \
-    "[llength $stack] partitions[expr {[llength $problems] ? ": [join $problems {; }]" : " stacked on the east edge, channels of 12 um at most"}]"
+    "[llength $stack] partitions[expr {[llength $problems] ? ": [join $problems {; }]" : " stacked on the east edge"}]; channels in um, 12 at most: [join $channels {, }]"
 }
 
 # scan flops and chains
