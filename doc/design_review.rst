@@ -160,3 +160,60 @@ every case on a low entry, passed. The first lines were:
   BENCH FAIL: 54 errors in run reset_link
 
 The fix and its layout are described in ``runs/eco-1.rst``.
+
+Review of the band floorplan
+----------------------------
+
+A floorplan with the data buffer's macros in a band between ``u_port1`` and
+``u_port2`` and the lower partitions mirrored was written into the plan
+before it was tried, and reviewed in two ways: by reading it against the
+design's numbers (B1 to B4), and by a reviewer who had no part in it and got
+only the requirements and the changed plan (B6 to B9). B5 was found by the
+changed floorplan check. The trials are described in
+``runs/top-floorplan-1.2.rst``. None beat release 1.1, whose floorplan
+stays, so the fixes that only the band needs are not in use.
+
+===== ================================================== ======== ====================================================== ==========================================
+ID    Failing case                                       Severity Fix                                                    Covered by
+===== ================================================== ======== ====================================================== ==========================================
+B1    The partition's abstract gives ``CLASS BLOCK`` and serious  The views step writes ``SYMMETRY X`` into the           ``make check-floorplan-top-test``: the
+      no symmetry, so the placed-design check refuses             abstract; the partition's core is 256 rows, so a       mirrored placement passes with the
+      ``u_port2`` and ``u_port3`` turned MX and the               mirrored copy keeps its rails and M5 straps, and the   abstract and fails with its symmetry
+      flow stops at the first placement.                          step refuses an odd row count. Layout, netlist and     line taken out
+                                                                  Liberty of the partition are unchanged.
+B2    On the row grid the band's macros stand at         serious  The band's macros are placed on the M4 tracks         ``make check-floorplan-top-test``: a band
+      170.64 um and the channel above ``u_port2`` is              (170.592, channels 11.992 and 11.968 um), and the      macro one row higher fails with 12.04 um
+      12.04 um; the floorplan check measured only                 floorplan check measures each partition against
+      channels between partitions.                                every partition or macro facing it, the macro's
+                                                                  keep-out counted into the gap.
+B3    The band alone leaves ``u_port0``'s and            minor    The trials were judged against a gain of 35 to 54      ``runs/top-floorplan-1.2.rst``, trials 1
+      ``u_port1``'s buses (512 wires) in the channel              tracks, and the outer buses were taken out of the      to 7b
+      beside ``u_port1`` from y 246 um down, and the              channel by layer (trial 2) and by keeping cells out
+      same beside ``u_port2``: it removes about 35 to             of it (trials 4 to 7b).
+      54 of the 158 tracks, not 101.
+B4    Mirrored and moved down, ``p2_tx_data`` and        minor    A table of every moved pin group for the integration   not in use: release 1.1's pins stand
+      ``p3_tx_data`` move about 74.5 um lower, both               notes, written only for a layout that is released.
+      receive buses about 9.6 um, and the response and
+      data outputs to the middle of the west edge, an
+      interface change for the home die.
+B5    Release 1.1's data buffer row stands 12.16 um      minor    None in release 1.1, whose layout is frozen; the band  ``make check-floorplan-top``, listed in
+      below ``u_port3``: the script placed the macros             places its macros on the tracks directly.              ``signoff/pending``
+      on the rows and the placer moved them down onto
+      the M4 tracks.
+B6    The plan's list of wake terms for the regional     serious  None in the design: ``req_valid`` and ``rsp_credit``   bench run ``reset_link``, which allows
+      gates leaves out a new request and a returned               are wake terms (``helenium_gate_predict``), and the    gating and sends requests after the block
+      credit. Read so, a request taken at an edge where           intake's input register and the response credit are    has gone idle; no run aims a credit at a
+      the intake's gate is closed is lost, and a credit           sampled on the ungated clock. The plan now says so.    closed gate
+      at a closed response gate is lost for good.
+B7    "Every data bus travels at most the height of one  minor    None in use; a band layout must budget the outer       not in use
+      partition" is false for ``u_port0`` and                     partitions' data path to the band (about 114 um) on
+      ``u_port3``: their data pins lie 83.1 um from the           its own.
+      band's edge and 113.9 um from its middle.
+B8    Edge to edge, the band's macros stand 13.99 and    minor    None: a channel is measured to the block's keep-out,   the floorplan check's channel rule
+      13.97 um from the partitions next to them.                  as between partitions, whose dies include their own
+                                                                  margins of 1.08 um; the die height is fixed.
+B9    The AXI4-Lite write pins over ``u_port0`` have no  minor    None in release 1.1, whose port buffers the global      not in use
+      rows beside them, so a buffer held at its pin               placer places; a layout that holds port buffers at
+      cannot stand there.                                         their pins must keep the north pins over the strip.
+===== ================================================== ======== ====================================================== ==========================================
+

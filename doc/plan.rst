@@ -234,9 +234,13 @@ at tap latency, before the leaves, so only the short hop from that flop to
 the gate pays for the early capture. The logic in front of the flop predicts
 activity one cycle ahead. A partition's enable is computed in the top and
 crosses the boundary into that flop as an ordinary leaf-to-leaf path. Terms
-that must wake a gate come from ungated flops: a non-empty receive FIFO, a
+that must wake a gate come from ungated flops or ports: a new request
+(``req_valid``), a returned response credit, a non-empty receive FIFO, a
 pending command or reissue request, and a core or link reset in progress or
 just released, so that a reset is always applied with the clock running.
+The intake's input register and the response credit are sampled on the
+ungated clock, so a request or credit that arrives while a gate is closed
+waits there until the gate opens.
 
 Resets
 ~~~~~~
@@ -328,7 +332,9 @@ Sizes as built
 With ``ENTRIES`` at 64, a partition synthesizes to 16,625 cells and
 2,413 um2. With its flops swapped for scan flops it fills a core of
 69.1 um square at 58%, so its die is 71.28 um square with margins of
-1.08 um.
+1.08 um. The core is 256 rows, an even number, so a copy mirrored about its
+x axis has the same rail at both edges and keeps its M5 straps in place,
+and the partition's abstract allows that placement (``SYMMETRY X``).
 
 The top's die follows from the stack, the data buffer's row and the height
 over width:
@@ -346,6 +352,11 @@ strip                      die height / 2.75 - margins - stack column, rounded  
                            down to 0.432
 die width                  strip + stack column + margins                         135.86
 ========================== ====================================================== ===========
+
+The placer moves each register file to the nearest place that puts its M4
+pins on the top's M4 tracks. The data buffer's macros went down from
+4.16 um to 4.08 um, which leaves a channel of 12.16 um between them and
+``u_port3``, 0.16 um over the limit (see ``doc/design_review.rst``, B5).
 
 The die is 135.86 by 374.76 um, 50,916 um2 and 2.76 times as tall as wide.
 What the strip and the rows below the stack leave free of macros and their

@@ -73,3 +73,14 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 62,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 4 on the layout of release 1.1: PASS on 105 windows; 225 of 532
 63,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 5 on the layout of release 1.1: PASS on 105 windows; 239 of 532
 64,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 6 on the layout of release 1.1: PASS on 106 windows; 247 of 532
+65,helenium,64,global route,60000,,,0.0316,,0.0071,158,,release 1.1's top (b49e09b) rebuilt as the floorplan trials' reference; 170 tracks before the repair; global route wire 919.5 mm; placed cells from the placed DEF with taps
+66,helenium,64,global route,62086,,,0.0487,,0.0130,157,,band trial 1: data buffer band between u_port1 and u_port2; u_port2 and u_port3 mirrored; port buffers held at their pins; 198 before the repair; wire 946.3 mm
+67,helenium,64,global route,61927,,,0.0181,,0.0146,231,,band trial 2: trial 1 with the outer partitions' data buses held to M6 and M7; the band's M6 overflowed; wire 963.4 mm
+68,helenium,64,global route,62265,,,-0.0131,,0.0149,453,,band trial 3: band macros two in the strip and two under the stack; channel beside u_port1 overflowed; wire 970.4 mm
+69,helenium,64,global route,62668,,,0.0625,,0.0101,241,,band trial 4: trial 1 with the west channel kept free of cells beside the outer buses; overflow moved into the band; wire 932.3 mm
+70,helenium,64,global route,63096,,,0.0207,,0.0091,171,,band trial 5: trials 3 and 4 together; all overflow in the band; wire 920.8 mm
+71,helenium,64,global route,63904,,,0.0375,,-0.0171,100,,band trial 6: trial 5 at placement density 0.50; wire 955.5 mm; hold miss on the scan path u_clocking.divided to u_tick.count[3]
+72,helenium,64,routed,,,,0.0594,,-0.0151,,0,band trial 6 routed: wire 805.2 mm against 761.7; routing repair clean; flow's final report
+73,helenium,64,global route,63246,,,,,,1631,,band trial 7: trial 5 with mirrored link pins in descending bit order and the counter budget in synthesis; global routing failed
+74,helenium,64,global route,63911,,,0.0040,,0.0145,285,,band trial 7b: trial 7 without the synthesis budget; wire 924.6 mm
+75,helenium,64,routed,,,,0.0192,,0.0113,,0,band trial 7b routed: wire 775.5 mm against 761.7; routing repair clean; flow's final report

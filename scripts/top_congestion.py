@@ -255,12 +255,15 @@ def where(x, y, west, column_east, bottoms, size=71.28):
         across = "scoreboard column"
     else:
         across = "strip"
-    beside = "below the stack"
-    for index, bottom in enumerate(reversed(bottoms)):
+    # partitions from the top; a gap wider than a channel is the band
+    tops = list(reversed(bottoms))
+    beside = "below the stack" if y < tops[-1] else "above the stack"
+    for index, bottom in enumerate(tops):
         if bottom <= y < bottom + size:
             beside = f"u_port{index}"
-        elif bottom + size <= y < bottom + size + 11.88:
-            beside = f"between u_port{index} and u_port{index - 1}" if index else "above the stack"
+        elif index + 1 < len(tops) and tops[index + 1] + size <= y < bottom:
+            wide = bottom - tops[index + 1] - size > 20.0
+            beside = "the band" if wide else f"between u_port{index} and u_port{index + 1}"
     return across, beside
 
 
@@ -355,7 +358,8 @@ def main():
     build = sys.argv[1]
     image = sys.argv[2] if len(sys.argv) > 2 else None
     masters = read_lefs(LEFS + [f"{build}/helenium_port/helenium_port.lef"])
-    die, components, ports, nets = read_def(f"{build}/helenium/final.def")
+    # TOP_DEF names another DEF of the same run, such as one of the global routes
+    die, components, ports, nets = read_def(os.environ.get("TOP_DEF", f"{build}/helenium/final.def"))
     guides = read_guides(glob.glob(f"{build}/helenium/results/*/helenium/base/route.guide")[0])
     edges = read_congestion(glob.glob(f"{build}/helenium/reports/*/helenium/base/congestion_post_repair_timing.rpt")[0])
     netlist = Netlist(components, ports, nets, masters)
@@ -456,7 +460,8 @@ def main():
         bus_wires = [segment for net, (_, segments) in nets.items()
                      if groups[net] in ("data bus of u_port0", "data bus of u_port1", "data bus of u_port2", "data bus mux")
                      for segment in segments]
-        draw(image, components, masters, bus_wires, edges, (0.0, 40.0, die[2], 300.0), 2.0)
+        low, high = (float(v) for v in os.environ.get("IMAGE_Y", "40 300").split())
+        draw(image, components, masters, bus_wires, edges, (0.0, low, die[2], high), 2.0)
 
 
 if __name__ == "__main__":
