@@ -81,7 +81,7 @@ stayed west of the stack (release 1.1: 148 of ``u_port0``'s 256), and the
 group's routed wire fell from 32.5 to 2.2 mm in the routed trials.
 
 Trial 2 held the outer partitions' data buses (1,638 nets, traced from the
-partition pins through buffers) to M6 and M7 with ``set_net_routing``,
+partition pins through buffers) to M6 and M7 by a layer range for each net,
 which the partitions' abstract leaves free. The buses left the channel, but
 their via stacks down to the data register in the band filled the band's
 M6 (overflow 231, mostly horizontal in the band).
@@ -178,6 +178,31 @@ clock at the capture 339.4 ps), ending in short wires:
                       -22.3 1287.2   library setup time
                               59.4   slack (MET)
 
+Spare cells
+-----------
+
+``flow/helenium/spares.tcl`` adds spare gates after global placement, where
+``SPARE_PERCENT`` is set (the frozen top sets none): one for every hundred of
+the top's own cells, on a square lattice over the area where the top's
+logic stands, clear of the partitions, macros and their halos, in a fixed
+mix of ten (two AND2, two inverters, NAND2, NOR2, OR2, AO22, AOI21, BUF,
+all LVT). The spares of each block of three by three lattice points share
+one TIELO cell on all their inputs, outputs are open, and spares, ties and
+tie nets are marked don't-touch, which the script checks. No spare
+flip-flops are added, since a don't-touch flip-flop stops the clock tree
+builder.
+
+It was tried once on release 1.1's floorplan with ``SPARE_PERCENT = 1``:
+525 spares and 93 ties (1.0% of the top's 61,934 cells), legalized by
+0.94 um on average. Each ``snp_valid`` register of ECO 1 had a spare AND2
+of its own within 10 um. No sign-off check objected (``--early`` and
+``--only logic,electrical,layout,lvs,slack``), so no ``[[allow]]`` was
+needed, but setup at SS fell from +59.6 to +5.9 ps (hold +9.3 ps): the
+timing repair after global routing took back all of its own changes, and
+the same clock-tree database repaired to +73 to +75 ps with the spares or
+their ties taken out. The cause was not found. Without ``SPARE_PERCENT``
+the top rebuilds to the signed-off DEF checksum.
+
 Pictures
 --------
 
@@ -214,8 +239,8 @@ Not checked
 - IR drop, the clock targets after routing and every sign-off check of the
   trials. No trial reached sign-off; the clock report after the tree passed
   in every trial (partition taps within 0.3 to 22.6 ps).
-- Spare cells: a script for them was written outside these trials and not
-  used, since no new top was kept.
+- ECO 1 was not made again with spare cells, since no new top was kept,
+  and no ECO rewired a spare.
 - The trials' figures come from one placement each. Placement noise was
   not measured.
 - The review findings on the band plan (doc/design_review.rst) that the
