@@ -84,3 +84,4 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 73,helenium,64,global route,63246,,,,,,1631,,band trial 7: trial 5 with mirrored link pins in descending bit order and the counter budget in synthesis; global routing failed
 74,helenium,64,global route,63911,,,0.0040,,0.0145,285,,band trial 7b: trial 7 without the synthesis budget; wire 924.6 mm
 75,helenium,64,routed,,,,0.0192,,0.0113,,0,band trial 7b routed: wire 775.5 mm against 761.7; routing repair clean; flow's final report
+76,helenium,64,global route,61314,,,-0.0126,,0.0150,492,,release 1.1 floorplan with only the port buffers held at their pins: placed HPWL 611.7 mm (625.9) but the scoreboard column beside u_port2 overflowed; wire 935.9 mm

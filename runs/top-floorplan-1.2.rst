@@ -11,8 +11,9 @@ and the beat register into a band across the die between ``u_port1`` and
 the partitions' layout, the pin sides and every other part of the flow
 stayed as in release 1.1. Each trial was judged at global routing against
 release 1.1's top rebuilt on this machine from the same commit (run 65).
-None beat release 1.1 on overflow, wire and setup together, so release 1.1
-stays and ``main`` keeps its floorplan.
+None beat release 1.1 on overflow, wire and setup together, nor did a last
+trial with release 1.1's floorplan and only the port buffers changed, so
+release 1.1 stays and ``main`` keeps its floorplan.
 
 The floorplan scripts of the last trial are kept as
 ``runs/top-floorplan-1.2.patch`` (it applies to ``flow/`` of this commit).
@@ -45,6 +46,8 @@ Run   Layout                                            Overflow  Wire,   Setup 
 73    7: 5 with mirrored link pins in descending        1,631     973.5   --      --      --      63,246 53,372
       order and the counters' synthesis budget
 74    7b: 7 without the synthesis budget                309, 285  924.6   +4.0    +20.8   +14.5   63,911 54,037
+76    8: release 1.1's floorplan with the port buffers  350, 492  935.9   -12.6   +37.2   +15.0   61,314 51,660
+      held at their pins
 ===== ================================================= ========= ======= ======= ======= ======= ====== ======
 
 Two trials were routed to compare the routed figures with release 1.1's
@@ -124,6 +127,12 @@ the strip level with the band. Trial 7b, without the budget, routed
 globally with 285 tracks, more than trial 5 (171), with which it shares
 everything but the pin order.
 
+Trial 8 kept release 1.1's floorplan and changed only the port buffers,
+which trial 1 had shown to save about 30 mm of routed wire on ``u_port0``'s
+transmit bus. Placed wire fell from 625.9 to 611.7 mm, but the scoreboard
+column and the channel beside ``u_port2`` overflowed by 235 and 154 tracks,
+and the repair raised the total from 350 to 492.
+
 Cause
 -----
 
@@ -136,7 +145,9 @@ new hot spot: the ends of all four data buses, the data register, the
 macros' pins, the combiner and the free list meet there with every net that
 crosses between the two pairs. The figures also move widely between trials
 that differ in one setting (overflow from 171 to 285 tracks between trials
-5 and 7b), so no single trial measures a floorplan closely. No seed of the
+5 and 7b), so no single trial measures a floorplan closely. Trial 8 shows the same
+in release 1.1's own floorplan: one change to the port buffers took the
+overflow from 158 to 492 tracks. No seed of the
 global placer was varied: setting one through the environment left the
 placement unchanged, and no run was repeated with one.
 
