@@ -4,7 +4,7 @@ set -uo pipefail
 inputs=${FLAT_INPUTS:-build/signoff}
 out=${FLAT_OUT:-build/flat_timing}
 modes=${FLAT_MODES:-func shift}
-corners=${FLAT_CORNERS:-slow fast}
+corners=${FLAT_CORNERS:-slow typical fast}
 sta=${STA:-sta}
 mkdir -p "$out"
 

@@ -12,7 +12,7 @@ set report [setting FLAT_REPORT build/flat_timing/${mode}_${corner}.rpt]
 set sdc_file [setting FLAT_SDC constraints/helenium.$mode.sdc]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 10]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 
 set start [clock seconds]
 proc progress {text} {

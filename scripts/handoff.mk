@@ -29,7 +29,7 @@ HANDOFF_FILES = \
   helenium/helenium.v,helenium,-,copied,$(TOP_RUN)/layout/final.v \
   helenium/helenium.pg.v,helenium,-,copied,$(TOP_RUN)/layout/final.pg.v \
   helenium/helenium.lef,helenium,-,written,$(TOP_RUN)/layout/final.odb \
-  $(foreach corner,SS FF,helenium/helenium_$(corner).lib,helenium,$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+$(TOP_SDC)) \
+  $(foreach corner,SS TT FF,helenium/helenium_$(corner).lib,helenium,$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+$(TOP_SDC)) \
   $(foreach corner,SS TT FF,helenium/helenium_$(corner).spef,helenium,$(corner),copied,$(TOP_RUN)/parasitics/$(corner).spef) \
   $(foreach mode,func shift,$(foreach corner,SS FF,helenium/helenium.$(mode).$(corner).sdc,helenium,$(mode)/$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+constraints/helenium.$(mode).sdc)) \
   $(foreach corner,SS FF,helenium/helenium_axi_timing_$(corner).txt,helenium,$(corner),written,$(TOP_RUN)/layout/final.odb+$(TOP_RUN)/parasitics/$(corner).spef+$(call port_lib,$(corner))+$(TOP_SDC)+signoff/helenium.toml)
@@ -50,7 +50,7 @@ handoff: $(HANDOFF_SOURCES) check-liberty-bad check-axi-timing-bad $(HANDOFF_WRI
 	  LIBERTY_FILE=$(PORT_OUT)/helenium_port_$$corner.lib LIBERTY_CELL=helenium_port LIBERTY_CLOCKS="clk lnk_clk" \
 	    sta -no_init -no_splash -exit scripts/check_liberty.tcl; \
 	done
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  LIBERTY_FILE=$(TOP_OUT)/helenium_$$corner.lib LIBERTY_CELL=helenium LIBERTY_CLOCKS="clk p0_lnk_clk p1_lnk_clk p2_lnk_clk p3_lnk_clk" \
 	    sta -no_init -no_splash -exit scripts/check_liberty.tcl; \
 	done
@@ -61,7 +61,7 @@ handoff: $(HANDOFF_SOURCES) check-liberty-bad check-axi-timing-bad $(HANDOFF_WRI
 # without the driving cell, which would count into every arc. The forwarded
 # clock is left out, because the model would give axi_clk arcs from itself.
 $(TOP_OUT)/helenium_%.lib: $(TOP_RUN)/layout/final.odb $(TOP_RUN)/parasitics/%.spef $(TOP_SDC) \
-    $(call port_lib,SS) $(call port_lib,FF) scripts/top_model.tcl
+    $(call port_lib,SS) $(call port_lib,TT) $(call port_lib,FF) scripts/top_model.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	grep -v -e set_driving_cell -e '-name axi_clk ' $(TOP_SDC) > $(HANDOFF_WORK)/helenium.model.sdc
 	VIEW_LIBS="$(call corner_libs,$*) $(call port_lib,$*)" VIEW_ODB=$(TOP_RUN)/layout/final.odb \
