@@ -65,6 +65,9 @@ partition ``helenium_port``   71.280 um square, four copies, orientation  run 57
                               (``u_port0`` to ``u_port3``)
 channels between partitions   11.88 um as set, 11.856 to 11.904 um once   run 58
                               the partitions are snapped to the rows
+channel to the data buffer    12.16 um between ``u_port3`` and the        run 78
+                              macros below it, 0.16 um over the limit
+                              (``signoff/pending``)
 register files                ten ``fakeregfile_64x64`` (8.36 x 28.0 um)  run 58
                               and four ``fakeregfile_128x64``
                               (8.36 x 33.6 um), halos of 2 um
@@ -286,15 +289,19 @@ The top's sign-off timing, with these budgets, ended with 59.6 ps of setup
 slack at SS and 6.0 ps of hold slack in the worst mode and corner, ``shift``
 at FF (run 58). The partition's ended with 16.0 ps and 3.5 ps, as in
 release 1.0 (run 57). Flat timing of the top with its four partitions as
-gate netlists (``make flat-timing``, in the same ``make signoff``) passed
-in both modes at both corners:
+gate netlists (``make flat-timing``) passed in both modes at every corner.
+The SS and FF rows come from the release run, and the same figures came from
+the ``make signoff`` of runs 77 and 78; the TT rows come from ``make
+flat-timing`` of commit ``dabba8f`` on that run's outputs (run 79):
 
 ===== ====== ========== =========
 Mode  Corner Setup, ps  Hold, ps
 ===== ====== ========== =========
 func  SS     +59.6      +27.1
+func  TT     +214.9     +15.4
 func  FF     +285.0     +7.7
 shift SS     +337.6     +27.6
+shift TT     +518.8     +15.4
 shift FF     +621.4     +5.2
 ===== ====== ========== =========
 
@@ -527,14 +534,17 @@ The column of 6.48 um east of the partitions holds the link port buffers.
 Hand-off views
 --------------
 
-The views of release 1.1 were written by ``make handoff`` on the build of
-its ``make signoff``, from the layouts and sign-off outputs of runs 57
-(partition) and 58 (the top after ECO 1). The top's views are of the cell
-``helenium``, the name that the home die instantiates, although its
-sign-off level is ``helenium_eco1``. The manifest lists 29 files, 14 of the
-partition and 15 of the top, each from commit ``acfab71`` and a sign-off
-run that passed. All five timing models (the partition's at SS, TT and FF
-and the top's at SS and FF) read back with their clock pins.
+The views of release 1.1 were written by ``make handoff`` of commit
+``dabba8f`` on the build of a ``make signoff`` of a clean checkout of
+``a1bd281`` (runs 77 and 78). That run rebuilt the layouts of release 1.1's
+release run (runs 57 and 58) with the same DEF checksums, and both of its
+sign-off runs passed. Since release 1.1 the partition's abstract carries
+``SYMMETRY X``, and the top has a timing model at TT. The top's views are of
+the cell ``helenium``, the name that the home die instantiates, although its
+sign-off level is ``helenium_eco1``. The manifest lists 30 files, 14 of the
+partition and 16 of the top, each from a sign-off run that passed. All six
+timing models (each level's at SS, TT and FF) read back with their clock
+pins.
 
 ``make handoff`` writes the views under ``build/handoff/`` from the routed
 layouts and the outputs of the last sign-off run of each level
@@ -551,8 +561,7 @@ File                                Contents
 ``LEVEL.v``, ``LEVEL.pg.v``         routed netlist with scan, without and with supply pins
 ``LEVEL.lef``                       abstract, the partition's from the layout flow and the top's
                                     written from its sign-off database
-``LEVEL_CORNER.lib``                timing model, at SS, TT and FF for the partition and at SS and
-                                    FF for the top
+``LEVEL_CORNER.lib``                timing model, at SS, TT and FF
 ``LEVEL_CORNER.spef``               extracted parasitics at SS, TT and FF
 ``LEVEL.MODE.CORNER.sdc``           constraints of ``func`` and ``shift`` at SS and FF, as sign-off
                                     applies them
@@ -610,7 +619,6 @@ Open items
   tables in AXI4-Lite timing at axi_clk, not against the model.
 - The top's model of the link ports takes the partition's link tree as ideal
   (see Clocks).
-- Top models at TT are not made, and flat timing at TT was not run.
 - The outline is 2.76 times as tall as wide, not three, and the block places
   154,317 cells (23,383 in each partition and 60,785 in the top) against
   the planned 114,000 (README).

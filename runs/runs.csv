@@ -85,3 +85,6 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 74,helenium,64,global route,63911,,,0.0040,,0.0145,285,,band trial 7b: trial 7 without the synthesis budget; wire 924.6 mm
 75,helenium,64,routed,,,,0.0192,,0.0113,,0,band trial 7b routed: wire 775.5 mm against 761.7; routing repair clean; flow's final report
 76,helenium,64,global route,61314,,,-0.0126,,0.0150,492,,release 1.1 floorplan with only the port buffers held at their pins: placed HPWL 611.7 mm (625.9) but the scoreboard column beside u_port2 overflowed; wire 935.9 mm
+77,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS: 28 passed; make signoff of a clean checkout of a1bd281 (abstract with SYMMETRY X); final DEF equal to release 1.1's by checksum
+78,helenium_eco1,64,sign-off,60785,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 31 passed; same run; frozen top and ECO level equal to release 1.1's by checksum; own checks passed but the top's floorplan check (12.16 um channel; pending); 52 min in all
+79,helenium_eco1,64,hand-off,,,,0.060,,0.005,,,make flat-timing and make handoff of dabba8f on run 77 and 78's outputs: flat timing PASS at SS TT FF (TT setup +214.9 ps; hold +15.4 ps); 30 views with the top's model at TT
