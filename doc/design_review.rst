@@ -176,12 +176,12 @@ stays, so the fixes that only the band needs are not in use.
 ===== ================================================== ======== ====================================================== ==========================================
 ID    Failing case                                       Severity Fix                                                    Covered by
 ===== ================================================== ======== ====================================================== ==========================================
-B1    The partition's abstract gives ``CLASS BLOCK`` and serious  The views step writes ``SYMMETRY X`` into the           ``make check-floorplan-top-test``: the
+B1    The partition's abstract gives ``CLASS BLOCK`` and serious  The views step writes ``SYMMETRY X`` into the          ``make check-floorplan-top-test``: the
       no symmetry, so the placed-design check refuses             abstract; the partition's core is 256 rows, so a       mirrored placement passes with the
       ``u_port2`` and ``u_port3`` turned MX and the               mirrored copy keeps its rails and M5 straps, and the   abstract and fails with its symmetry
       flow stops at the first placement.                          step refuses an odd row count. Layout, netlist and     line taken out
                                                                   Liberty of the partition are unchanged.
-B2    On the row grid the band's macros stand at         serious  The band's macros are placed on the M4 tracks         ``make check-floorplan-top-test``: a band
+B2    On the row grid the band's macros stand at         serious  The band's macros are placed on the M4 tracks          ``make check-floorplan-top-test``: a band
       170.64 um and the channel above ``u_port2`` is              (170.592, channels 11.992 and 11.968 um), and the      macro one row higher fails with 12.04 um
       12.04 um; the floorplan check measured only                 floorplan check measures each partition against
       channels between partitions.                                every partition or macro facing it, the macro's
