@@ -76,6 +76,21 @@ unchecked on this layout. Seeds 7 and 8 were started and stopped unfinished
 at the end of the session. The partition's layout is unchanged, and all 64 of
 its windows were checked on release 1.0.
 
+Later, on the same layout rebuilt by the ``make signoff`` of run 78 (DEF
+checksum ``c4a01c7b...``), seeds 1 to 6 were run again and drew the same
+windows, and seeds 7 to 12 added 75 more (runs 80 to 86), all passing:
+
+.. code-block:: text
+
+   seed 7 (run 80):      107 windows, 266 of 532 so far
+   seed 8 (run 81):      107 windows, 276 of 532 so far
+   seed 9 (run 82):      106 windows, 289 of 532 so far
+   seed 10 (run 83):     107 windows, 299 of 532 so far
+   seed 11 (run 84):     106 windows, 312 of 532 so far
+   seed 12 (run 85):     106 windows, 322 of 532 so far
+
+210 of the top's 532 windows are still unchecked.
+
 Not checked
 -----------
 

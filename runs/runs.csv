@@ -88,3 +88,10 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 77,helenium_port,64,sign-off,23383,3312,0.70,0.016,0.000,0.003,0,0,SIGNOFF PASS: 28 passed; make signoff of a clean checkout of a1bd281 (abstract with SYMMETRY X); final DEF equal to release 1.1's by checksum
 78,helenium_eco1,64,sign-off,60785,31939,0.66,0.060,0.000,0.006,,0,SIGNOFF PASS: 31 passed; same run; frozen top and ECO level equal to release 1.1's by checksum; own checks passed but the top's floorplan check (12.16 um channel; pending); 52 min in all
 79,helenium_eco1,64,hand-off,,,,0.060,,0.005,,,make flat-timing and make handoff of dabba8f on run 77 and 78's outputs: flat timing PASS at SS TT FF (TT setup +214.9 ps; hold +15.4 ps); 30 views with the top's model at TT
+80,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 7 on release 1.1's layout rebuilt by run 78: PASS on 107 windows; 266 of 532
+81,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 8 on release 1.1's layout rebuilt by run 78: PASS on 107 windows; 276 of 532
+82,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 9 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 289 of 532
+83,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 10 on release 1.1's layout rebuilt by run 78: PASS on 107 windows; 299 of 532
+84,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 11 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 312 of 532
+85,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 12 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 322 of 532
+86,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seeds 1 to 6 again on run 78's layout: the same draws as runs 59 to 64 (247 of 532 with run 78's own draw); all PASS
