@@ -78,7 +78,7 @@ its windows were checked on release 1.0.
 
 Later, on the same layout rebuilt by the ``make signoff`` of run 78 (DEF
 checksum ``c4a01c7b...``), seeds 1 to 6 were run again and drew the same
-windows, and seeds 7 to 12 added 75 more (runs 80 to 86), all passing:
+windows, and seeds 7 to 16 added 97 more (runs 80 to 90), all passing:
 
 .. code-block:: text
 
@@ -88,8 +88,12 @@ windows, and seeds 7 to 12 added 75 more (runs 80 to 86), all passing:
    seed 10 (run 83):     107 windows, 299 of 532 so far
    seed 11 (run 84):     106 windows, 312 of 532 so far
    seed 12 (run 85):     106 windows, 322 of 532 so far
+   seed 13 (run 87):     107 windows, 327 of 532 so far
+   seed 14 (run 88):     106 windows, 332 of 532 so far
+   seed 15 (run 89):     106 windows, 338 of 532 so far
+   seed 16 (run 90):     105 windows, 344 of 532 so far
 
-210 of the top's 532 windows are still unchecked.
+188 of the top's 532 windows are still unchecked.
 
 Not checked
 -----------

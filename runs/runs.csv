@@ -95,3 +95,7 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 84,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 11 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 312 of 532
 85,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 12 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 322 of 532
 86,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seeds 1 to 6 again on run 78's layout: the same draws as runs 59 to 64 (247 of 532 with run 78's own draw); all PASS
+87,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 13 on release 1.1's layout rebuilt by run 78: PASS on 107 windows; 327 of 532
+88,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 14 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 332 of 532
+89,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 15 on release 1.1's layout rebuilt by run 78: PASS on 106 windows; 338 of 532
+90,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 16 on release 1.1's layout rebuilt by run 78: PASS on 105 windows; 344 of 532
