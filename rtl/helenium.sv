@@ -392,6 +392,7 @@ module helenium #(
     .slow_valid   (slow_valid),
     .slow_entry   (slow_entry),
     .slow_mask    (slow_mask),
+    .lnk_rst      (ack_lnk_rst),
     .snp_ready    (snp_ready),
     .snp_valid    (snp_valid),
     .snp_reissue  (snp_reissue),

@@ -24,6 +24,9 @@ module helenium_snoop_issue (
   input  logic [6:0]   slow_entry,
   input  logic [3:0]   slow_mask,
 
+  // link resets in the core domain
+  input  logic [3:0]   lnk_rst,
+
   input  logic [3:0]   snp_ready,
   output logic [3:0]   snp_valid,
   output logic [3:0]   snp_reissue,
@@ -55,8 +58,11 @@ module helenium_snoop_issue (
       assign snp_cores[64*port + 8*cluster +: 8] = snp_reissue[port] ? issue_cores[8*cluster +: 8] : {8{clusters[cluster]}};
     end
 
+    // A link reset drops the waiting command at once. The scan that ends its
+    // request may reach the entry only after the link is up again, and the
+    // partition takes commands from then on.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || lnk_rst[port]) begin
         snp_valid[port] <= 1'b0;
       end else if (new_valid[port] || reissue_load) begin
         snp_valid[port] <= 1'b1;
@@ -84,6 +90,7 @@ module helenium_snoop_issue (
 
     one_load : assert property (@(posedge clk) disable iff (rst) !(new_valid[port] && reissue_load));
     load_when_free : assert property (@(posedge clk) disable iff (rst) !(new_valid[port] || reissue_load) || command_free[port]);
+    no_load_in_link_reset : assert property (@(posedge clk) disable iff (rst) !(lnk_rst[port] && (new_valid[port] || reissue_load)));
   end
 
 endmodule
