@@ -7,12 +7,10 @@ THREADS ?= 6
 
 PORT_DIR := $(BUILD)/helenium_port
 TOP_DIR := $(BUILD)/helenium
-ECO_DIR := $(BUILD)/helenium_eco1
 
-# The layouts that ship are the partition and the top after its ECO. Their
-# sign-off runs are linked under the level names that the own checks and
-# the hand-off read.
-SHIP_TOP_DIR := $(ECO_DIR)
+# The layouts that ship are the partition and the top. Their sign-off runs
+# are linked under the level names that the own checks and the hand-off read.
+SHIP_TOP_DIR := $(TOP_DIR)
 SHIP_RUNS := $(BUILD)/signoff_ship
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
@@ -30,7 +28,6 @@ PORT_FLOW := flow/helenium_port/config.mk $(wildcard flow/helenium_port/*.tcl) $
 TOP_FLOW := flow/helenium/config.mk $(wildcard flow/helenium/*.tcl) $(FLOW_SCRIPTS)
 
 include tools/flow.mk
-include tools/eco.mk
 include scripts/handoff.mk
 include scripts/clocking.mk
 
@@ -120,45 +117,6 @@ route-top: grt-top
 finish-top: route-top views-port
 	$(call stage,$(TOP_DIR)/finish.sum,$(TOP_DIR)/routed.odb $(PORT_DIR)/final.gds $(TOP_FLOW) scripts/clock_report.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-top)
 
-# functional ECO 1 of the top. The frozen design's rtl, bench and
-# constraints stay as they are; the patch makes the ECO's rtl and bench in a
-# copy, synthesis of that copy is the reference of its equivalence, and the
-# ECO stage edits the top's routed database.
-ECO_PATCH := eco/helenium_eco1.patch
-ECO_RTL = $(call design_files,designs/helenium_eco1.json)
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
-# sha256sum of the top's final DEF in release 1.2's sign-off run
-FROZEN_DEF_SUM := e11611277626596330672f39316ec970f9774b2ca1fc435124fc968b34cdcd9d
-
-.PHONY: eco-src synth-eco eco-top finish-eco check-frozen-start
-eco-src:
-	$(call stage,$(ECO_DIR)/src.sum,$(ECO_PATCH) $(ECO_SOURCES),,do-eco-src)
-
-.PHONY: do-eco-src
-do-eco-src:
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb $(ECO_DIR)/src/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_DIR)/src < $(ECO_PATCH)
-
-synth-eco: eco-src $(PORT_VIEW_STAGE)
-	$(call stage,$(ECO_DIR)/synth.sum,$(ECO_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_INPUTS) tools/eco.mk $(PORT_VIEWS),$(SYNTH_SETTINGS),do-synth-eco)
-
-eco-top: route-top finish-top synth-eco
-	$(call stage,$(ECO_DIR)/eco.sum,$(TOP_DIR)/routed.odb $(TOP_RESULTS)/5_route.sdc eco/helenium_eco1.tcl flow/route_repair.tcl flow/helenium_eco1/config.mk $(TOP_FLOW) tools/eco.mk $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-eco-top)
-
-finish-eco: eco-top views-port
-	$(call stage,$(ECO_DIR)/finish.sum,$(ECO_DIR)/routed.odb $(PORT_DIR)/final.gds flow/helenium_eco1/config.mk $(TOP_FLOW) scripts/clock_report.tcl tools/eco.mk $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),do-finish-eco)
-
-# the ECO starts from the top exactly as it was signed off
-check-frozen-start: finish-top
-	echo "$(FROZEN_DEF_SUM)  $(TOP_DIR)/final.def" | sha256sum --check --status || \
-	  { echo "the top's final DEF differs from its signed-off layout"; exit 1; }
-	head -c -1 $(TOP_DIR)/final.def > $(ECO_DIR)/final.def.cut
-	if echo "$(FROZEN_DEF_SUM)  $(ECO_DIR)/final.def.cut" | sha256sum --check --status; then \
-	  echo "the checksum check passed a changed DEF"; exit 1; \
-	fi
-
 # scan shift through every chain of the routed netlists, and once through a
 # partition netlist with one chain cut, which must fail
 .PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-cut
@@ -167,7 +125,7 @@ scan-shift: scan-shift-port scan-shift-top scan-shift-cut
 scan-shift-port: finish-port
 	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium_port $(PORT_DIR)/final.v
 
-scan-shift-top: finish-eco
+scan-shift-top: finish-top
 	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) scripts/scan_shift.sh helenium $(SHIP_TOP_DIR)/final.v $(PORT_DIR)/final.v
 
 scan-shift-cut: finish-port
@@ -183,7 +141,7 @@ RVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 VT_CHECK = VT_LEFS="$(VT_LEFS) $(RVT_LEF) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" VT_LIMIT=0.25 \
   openroad -no_init -no_splash -exit scripts/vt_share.tcl
 .PHONY: check-vt
-check-vt: finish-port finish-eco
+check-vt: finish-port finish-top
 	VT_DEF=$(PORT_DIR)/final.def $(VT_CHECK)
 	VT_DEF=$(SHIP_TOP_DIR)/final.def $(VT_CHECK)
 	mkdir -p $(BUILD)/vt
@@ -221,7 +179,7 @@ bump-sources: floorplan-top
 
 # layout pictures of each level
 .PHONY: images
-images: finish-port finish-eco
+images: finish-port finish-top
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS)" DEF_FILE=$(PORT_DIR)/final.def \
 	  IMAGE_FILE=$(PORT_DIR)/final.png IMAGE_WIDTH=300 openroad -no_init -no_splash -exit scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(VT_LEFS) $(MACRO_LEFS) $(PORT_DIR)/helenium_port.lef" DEF_FILE=$(SHIP_TOP_DIR)/final.def \
@@ -229,24 +187,21 @@ images: finish-port finish-eco
 
 # the clock targets that sign-off does not measure, from each level's routed database
 .PHONY: check-clocks
-check-clocks: finish-port finish-eco
+check-clocks: finish-port finish-top
 	grep -q '^clock report: PASS' $(PORT_DIR)/clock_report.txt
 	grep -q '^clock report: PASS' $(SHIP_TOP_DIR)/clock_report.txt
 
-# every level from a clean checkout to GDS, the ECO included, the sign-off
-# of the partition, of the top before its ECO and of the top after it, one
-# whole run at a time, and the project's own checks on those layouts; a
+# every level from a clean checkout to GDS, the sign-off of the partition
+# and of the top, one whole run at a time, and the project's own checks on those layouts; a
 # failure of one does not stop the others, and the target fails at the end.
 SIGNOFF_DIR := $(BUILD)/signoff
 # --record writes the runs' figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-frozen ship-runs
-signoff: views-port finish-top finish-eco
+.PHONY: signoff ship-runs
+signoff: views-port finish-top
 	status=0; \
-	$(MAKE) --no-print-directory check-frozen-start || status=1; \
 	signoff run signoff/helenium_port.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium_port || status=1; \
 	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium || status=1; \
-	signoff run signoff/helenium_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium_eco1 || status=1; \
 	$(MAKE) --no-print-directory ship-runs || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
@@ -260,43 +215,40 @@ signoff: views-port finish-top finish-eco
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
-signoff-frozen: views-port finish-top
-	signoff run signoff/helenium.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/helenium
-
 ship-runs:
 	mkdir -p $(SHIP_RUNS)
 	ln -sfn ../signoff/helenium_port $(SHIP_RUNS)/helenium_port
-	ln -sfn ../signoff/helenium_eco1 $(SHIP_RUNS)/helenium
+	ln -sfn ../signoff/helenium $(SHIP_RUNS)/helenium
 
 # no control output unknown after reset, in four-state simulation
 .PHONY: xcheck
-xcheck: eco-src
-	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) XCHECK_DESIGN=designs/helenium_eco1.json scripts/xcheck.sh
+xcheck:
+	SIMULATE="$(SIMULATE)" BUILD=$(BUILD) XCHECK_DESIGN=designs/helenium.json scripts/xcheck.sh
 
 ci-flow: synth-port place-port check-port equiv-port
 
 model:
 	$(MAKE) -C model
 
-# continuous integration: make ci, about 10 to 15 minutes. The sign-off runs
-# of the three levels and the layout go side by side, each with its output
-# kept together, and the top and its ECO are synthesized against the placed
-# partition's views, so that no partition is routed. The partition is placed before the layout's parts run
-# side by side, because the stock flow's steps must not run in parallel.
+# continuous integration: make ci, about 10 minutes. The sign-off runs of
+# both levels and the layout go side by side, each with its output kept
+# together, and the top is synthesized against the placed partition's views,
+# so that no partition is routed. The partition is placed before the
+# layout's parts run side by side, because the stock flow's steps must not
+# run in parallel.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-layout ci-signoff ci-signoff-port ci-signoff-top ci-signoff-eco ci-early check-floorplan
+.PHONY: ci ci-layout ci-signoff ci-signoff-port ci-signoff-top ci-early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory -j 4 --output-sync=target THREADS=4 ci-signoff-port ci-signoff-top ci-signoff-eco ci-layout
+	$(MAKE) --no-print-directory -j 3 --output-sync=target THREADS=4 ci-signoff-port ci-signoff-top ci-layout
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 PORT_VIEW_SOURCE=placed place-port
 	$(MAKE) --no-print-directory -j 3 --output-sync=target PORT_VIEW_SOURCE=placed ci-flow ci-early check-floorplan xcheck
 
 # design, bench, coverage and mutants of every level
-ci-signoff: ci-signoff-port ci-signoff-top ci-signoff-eco
+ci-signoff: ci-signoff-port ci-signoff-top
 
 ci-signoff-port:
 	signoff run signoff/helenium_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium_port
@@ -304,14 +256,10 @@ ci-signoff-port:
 ci-signoff-top:
 	signoff run signoff/helenium.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium
 
-ci-signoff-eco: eco-src
-	signoff run signoff/helenium_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/helenium_eco1
-
-# constraints against the placed partition and the synthesized top and ECO
-ci-early: place-port synth-top synth-eco
+# constraints against the placed partition and the synthesized top
+ci-early: place-port synth-top
 	signoff run signoff/helenium_port.toml --early $(PORT_DIR)/placed.def --out $(CI_DIR)/helenium_port.early
 	signoff run signoff/helenium.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/helenium.early
-	signoff run signoff/helenium_eco1.toml --early $(ECO_DIR)/synth.v --out $(CI_DIR)/helenium_eco1.early
 
 # floorplan and scan targets of the placed partition, and the check's own bad inputs
 .PHONY: check-floorplan-top
@@ -351,13 +299,13 @@ check-top-test: place-top
 	grep "^FAIL unconstrained endpoint axi_b" $(CHECK_TOP_TEST)/axi_output_free.log
 	grep "^forwarded clock axi_clk" $(CHECK_TOP_TEST)/axi_output_free.log
 
-# Every hard block of the placed, routed and ECO tops stands where the
+# Every hard block of the placed and routed tops stands where the
 # floorplan script set it, and a placed top with u_port0 moved onto the
 # next M4 track must fail.
 TOP_ORIGINS = $(TOP_RESULTS)/macro_origins.txt
 .PHONY: check-origins
-check-origins: finish-eco
-	python3 scripts/check_origins.py $(TOP_ORIGINS) $(TOP_DIR)/placed.def $(TOP_DIR)/final.def $(ECO_DIR)/final.def
+check-origins: finish-top
+	python3 scripts/check_origins.py $(TOP_ORIGINS) $(TOP_DIR)/placed.def $(TOP_DIR)/final.def
 	mkdir -p $(BUILD)/origins_test
 	awk -f tests/cases/origins_port0_moved.awk $(TOP_DIR)/placed.def > $(BUILD)/origins_test/port0_moved.def
 	if python3 scripts/check_origins.py $(TOP_ORIGINS) $(BUILD)/origins_test/port0_moved.def > $(BUILD)/origins_test/port0_moved.log; then \
