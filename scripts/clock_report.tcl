@@ -50,12 +50,65 @@ proc behind_gate {inst} {
   return 0
 }
 
+# Registers whose output makes a generated clock, found by walking back
+# from the clock's source through a few cells of logic. Such a register is
+# a point of the clock's tree, not a sink, so its own arrival is reported
+# apart from the flops.
+proc clock_generators {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set pin_name [get_full_name $source]
+      if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} {
+        continue
+      }
+      set pending [list [list [$block findInst $inst_name] 0]]
+      while {[llength $pending]} {
+        lassign [lindex $pending 0] inst depth
+        set pending [lrange $pending 1 end]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend found [$inst getName]
+          continue
+        }
+        if {$depth >= 3} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+          }
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+              lappend pending [list [$driver getInst] [expr {$depth + 1}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set generators [clock_generators]
+
 # late arrival of the rising edge at each flop, by clock
 set latencies [dict create]
 set gated [dict create]
+set generator_rows {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$block findInst [get_name [$pin instance]]]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getName] in $generators} {
+    lappend generator_rows [list [$inst getName] [get_property $pin arrival_max_rise]]
     continue
   }
   set clocks [get_property $pin clocks]
@@ -149,12 +202,24 @@ if {![llength $partitions]} {
   set behind [expr {$core_gated + [llength $partitions] * $port_gated}]
   row "block clk flops behind a regional gate" "$behind/$count" ""
   row "block clk share behind a regional gate" [format %.3f [expr {double($behind) / $count}]] [dict get $limits gated_share] min
-  if {[dict exists $latencies cfg_clk]} {
-    lassign [spread [dict get $latencies cfg_clk]] cfg_min cfg_max
-    row "cfg_clk flops" [llength [dict get $latencies cfg_clk]] ""
-    row "cfg_clk latency, ps" [format %.1f $cfg_max] ""
-    row "cfg_clk skew, ps" [format %.1f [expr {$cfg_max - $cfg_min}]] ""
+  # the configuration registers hang on the same pin behind the divider,
+  # so they count into the block's latency and skew
+  if {![dict exists $latencies cfg_clk]} {
+    error "the top has no flop on cfg_clk"
   }
+  foreach generator $generator_rows {
+    lassign $generator name arrival
+    row "$name, clock generator, ps" [format %.1f $arrival] [dict get $limits core_latency]
+  }
+  lassign [spread [dict get $latencies cfg_clk]] cfg_min cfg_max
+  row "cfg_clk flops" [llength [dict get $latencies cfg_clk]] ""
+  row "cfg_clk latency, ps" [format %.1f $cfg_max] [dict get $limits core_latency]
+  row "cfg_clk earliest flop, ps" [format %.1f $cfg_min] ""
+  row "cfg_clk skew, ps" [format %.1f [expr {$cfg_max - $cfg_min}]] ""
+  set all_min [expr {min($block_min, $cfg_min)}]
+  set all_max [expr {max($block_max, $cfg_max)}]
+  row "block latency, clk and cfg_clk flops, ps" [format %.1f $all_max] [dict get $limits core_latency]
+  row "block skew, clk and cfg_clk flops, ps" [format %.1f [expr {$all_max - $all_min}]] [dict get $limits block_skew]
 }
 
 # the enable of every regional gate, setup and hold at its clock pin
