@@ -52,9 +52,11 @@ module helenium_cfg_regs #(
   localparam logic [31:0] ID_VALUE    = 32'h4853_4243;
 
   logic        write_ready;
+  logic        write_response;
   logic        write_take;
   logic [5:0]  write_word;
   logic        read_ready;
+  logic        read_response;
   logic        read_take;
   logic [5:0]  read_word;
   logic [31:0] read_value;
@@ -84,21 +86,23 @@ module helenium_cfg_regs #(
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
       write_ready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~axi_bvalid;
+      write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~write_response;
       if (write_take) begin
-        axi_bvalid <= 1'b1;
+        write_response <= 1'b1;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
 
-  // Ready is also cleared as soon as the reset asserts, because the reset
-  // arrives asynchronously and the flop would hold ready for one more edge.
+  // Ready and valid are also cleared as soon as the reset asserts. The reset
+  // arrives asynchronously and cfg_clk stands still during a core reset, so the
+  // flops would show an old or power-up value up to the first axi_clk edge.
   assign axi_awready = write_ready & ~rst_cfg;
   assign axi_wready = write_ready & ~rst_cfg;
+  assign axi_bvalid = write_response & ~rst_cfg;
   assign axi_bresp = 2'b00;
 
   // settings
@@ -202,13 +206,13 @@ module helenium_cfg_regs #(
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
       read_ready <= 1'b0;
-      axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      read_ready <= ~read_ready & axi_arvalid & ~axi_rvalid;
+      read_ready <= ~read_ready & axi_arvalid & ~read_response;
       if (read_take) begin
-        axi_rvalid <= 1'b1;
+        read_response <= 1'b1;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end
@@ -220,6 +224,7 @@ module helenium_cfg_regs #(
   end
 
   assign axi_arready = read_ready & ~rst_cfg;
+  assign axi_rvalid = read_response & ~rst_cfg;
   assign axi_rresp = 2'b00;
 
 endmodule

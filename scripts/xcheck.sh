@@ -13,21 +13,25 @@ models=(tb/cells/*.sv tb/macros/*.sv)
 
 simulate() {
   local name=$1
-  shift
-  $SIMULATE --timescale 1ns/1ps --top xcheck_tb "${models[@]}" "$@" tests/xcheck_tb.sv \
+  local release=$2
+  shift 2
+  $SIMULATE --timescale 1ns/1ps --top xcheck_tb "${models[@]}" "$@" tests/xcheck_tb.sv $release \
     > "$work/$name.log" 2>&1 || true
   grep -q '^XCHECK PASS' "$work/$name.log"
 }
 
-# the design as it stands
+# the design as it stands, with the configuration reset released after the
+# core reset and together with it
 status=0
-if simulate rtl "${rtl[@]}"; then
-  echo "xcheck: rtl passes"
-else
-  echo "xcheck: rtl has unknown control outputs after reset, see $work/rtl.log"
-  grep '^at \|^XCHECK' "$work/rtl.log" | head -20
-  status=1
-fi
+for release in staggered together; do
+  if simulate "rtl_$release" "+$release" "${rtl[@]}"; then
+    echo "xcheck: rtl passes, $release release"
+  else
+    echo "xcheck: rtl has control outputs unknown or active in reset, $release release, see $work/rtl_$release.log"
+    grep '^at \|^XCHECK' "$work/rtl_$release.log" | head -20
+    status=1
+  fi
+done
 
 # the same with axi_bvalid left out of the configuration reset
 broken=()
@@ -43,7 +47,7 @@ for file in "${rtl[@]}"; do
     broken+=("$file")
   fi
 done
-if simulate broken "${broken[@]}"; then
+if simulate broken +staggered "${broken[@]}"; then
   echo "xcheck: a copy without the reset of axi_bvalid passed, so the check sees nothing"
   status=1
 else

@@ -7,10 +7,14 @@ module xcheck_tb;
   localparam int CHECK_CYCLES = 200;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   logic [3:0] lnk_clk = '0;
-  logic [3:0] lnk_rst_n = '0;
+  logic [3:0] lnk_rst_n = '1;
+
+  logic axi_awvalid = 1'b0;
+  logic axi_wvalid = 1'b0;
+  logic axi_arvalid = 1'b0;
 
   logic req_ready;
   logic rsp_valid;
@@ -35,6 +39,10 @@ module xcheck_tb;
   logic [3:0] rx_rst_req;
 
   int errors = 0;
+  int axi_edges = 0;
+  bit together = 1'b0;
+  bit in_reset = 1'b0;
+  bit idle = 1'b1;
 
   helenium dut (
     .clk            (clk),
@@ -56,19 +64,19 @@ module xcheck_tb;
     .scan_out       (scan_out),
     .cfg_rst_n      (cfg_rst_n),
     .axi_clk        (axi_clk),
-    .axi_awvalid    (1'b0),
+    .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (8'd0),
-    .axi_wvalid     (1'b0),
+    .axi_wvalid     (axi_wvalid),
     .axi_wready     (axi_wready),
-    .axi_wdata      (32'd0),
-    .axi_wstrb      (4'd0),
+    .axi_wdata      (32'd1),
+    .axi_wstrb      (4'd1),
     .axi_bvalid     (axi_bvalid),
     .axi_bready     (1'b0),
     .axi_bresp      (axi_bresp),
-    .axi_arvalid    (1'b0),
+    .axi_arvalid    (axi_arvalid),
     .axi_arready    (axi_arready),
-    .axi_araddr     (8'd0),
+    .axi_araddr     (8'h28),
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (1'b0),
     .axi_rdata      (axi_rdata),
@@ -121,28 +129,107 @@ module xcheck_tb;
     end
   end
 
-  // the link resets are held past the core reset so that each port sees its link reset with the core running, and
-  // the configuration reset ends last because axi_clk is stopped during a core reset
+  always @(posedge axi_clk) begin
+    axi_edges++;
+  end
+
+  // Every flop starts unknown and the resets assert together. The core and
+  // configuration resets then end either in the usual order, the configuration
+  // last because axi_clk is stopped during a core reset, or together. The link
+  // resets end after the core reset, so that each port sees its link reset with
+  // the core running.
   initial begin
-    repeat (40) @(posedge clk);
-    #0.3 rst_n = 1'b1;
-    repeat (20) @(posedge clk);
-    #0.3 lnk_rst_n = '1;
-    repeat (20) @(posedge clk);
-    #0.3 cfg_rst_n = 1'b1;
-    repeat (SETTLE_CYCLES) @(posedge clk);
-    repeat (CHECK_CYCLES) begin
-      @(negedge clk);
-      check_outputs();
+    together = $test$plusargs("together");
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    lnk_rst_n = '0;
+    in_reset = 1'b1;
+    repeat (16) @(posedge clk);
+    watch(24);
+    @(posedge clk);
+    if (together) begin
+      release_core_and_configuration();
+      #0.3 lnk_rst_n = '1;
+      watch(CHECK_CYCLES);
+      responses_across_reset();
+    end else begin
+      #0.3 rst_n = 1'b1;
+      repeat (20) @(posedge clk);
+      #0.3 lnk_rst_n = '1;
+      repeat (20) @(posedge clk);
+      #0.3 cfg_rst_n = 1'b1;
+      in_reset = 1'b0;
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      watch(CHECK_CYCLES);
     end
     if (errors == 0) begin
-      $display("XCHECK PASS: no control output unknown in %0d cycles after reset", CHECK_CYCLES);
+      $display("XCHECK PASS: no control output unknown, or active in reset, in %0s release", together ? "joint" : "staggered");
     end else begin
-      $display("XCHECK FAIL: %0d unknown control outputs after reset", errors);
-      $error("control outputs unknown after reset");
+      $display("XCHECK FAIL: %0d control outputs unknown or active in reset, in %0s release", errors, together ? "joint" : "staggered");
+      $error("control outputs unknown or active in reset");
     end
     $finish;
   end
+
+  // Outputs are checked at every falling clk edge, so the value that the
+  // fabric takes at each axi_clk edge is seen, the first one included.
+  task automatic watch(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      check_outputs();
+    end
+  endtask
+
+  task automatic release_core_and_configuration();
+    int edges_before;
+    #0.3;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    in_reset = 1'b0;
+    edges_before = axi_edges;
+    watch(20);
+    if (axi_edges == edges_before) begin
+      errors++;
+      $display("at %0.1f ns axi_clk has not started after the release", $realtime);
+    end
+    @(posedge clk);
+  endtask
+
+  // A write and a read are left with their responses waiting, and both resets
+  // then assert together for 20 cycles. The reset abandons the transfers, so
+  // neither response may show during it or after it.
+  task automatic responses_across_reset();
+    @(negedge clk);
+    idle = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_arvalid = 1'b1;
+    repeat (20) begin
+      @(negedge clk);
+      if (axi_bvalid === 1'b1) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      if (axi_rvalid === 1'b1) begin
+        axi_arvalid = 1'b0;
+      end
+    end
+    if (axi_bvalid !== 1'b1 || axi_rvalid !== 1'b1) begin
+      errors++;
+      $display("at %0.1f ns the responses are not waiting (axi_bvalid %b, axi_rvalid %b)", $realtime, axi_bvalid, axi_rvalid);
+    end
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    in_reset = 1'b1;
+    idle = 1'b1;
+    watch(20);
+    @(posedge clk);
+    release_core_and_configuration();
+    watch(CHECK_CYCLES);
+  endtask
 
   function automatic void report(string name, logic [3:0] value);
     if ($isunknown(value)) begin
@@ -153,7 +240,28 @@ module xcheck_tb;
     end
   endfunction
 
+  function automatic void report_active(string name, logic value);
+    if (value !== 1'b0) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("at %0.1f ns %s is %b %0s", $realtime, name, value, in_reset ? "in reset" : "with no transfer since reset");
+      end
+    end
+  endfunction
+
   function automatic void check_outputs();
+    if (in_reset) begin
+      report_active("req_ready", req_ready);
+      report_active("axi_awready", axi_awready);
+      report_active("axi_wready", axi_wready);
+      report_active("axi_arready", axi_arready);
+      report_active("pN_rx_ready", |rx_ready);
+      report_active("pN_tx_valid", |tx_valid);
+    end
+    if (idle) begin
+      report_active("axi_bvalid", axi_bvalid);
+      report_active("axi_rvalid", axi_rvalid);
+    end
     report("req_ready", {3'd0, req_ready});
     report("rsp_valid", {3'd0, rsp_valid});
     report("rsp_dat_valid", {3'd0, rsp_dat_valid});

@@ -1,3 +1,3 @@
 /if (rst_cfg) begin/,/end else begin/{
-  /axi_bvalid <= 1'b0;/d
+  /write_response <= 1'b0;/d
 }
