@@ -212,6 +212,7 @@ signoff: views-port finish-top
 	$(MAKE) --no-print-directory check-vt || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
 	$(MAKE) --no-print-directory -j 3 -k --output-sync=target flat-timing trunk-plan gate-enables || status=1; \
+	$(MAKE) --no-print-directory check-clock-resets || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
@@ -219,6 +220,14 @@ ship-runs:
 	mkdir -p $(SHIP_RUNS)
 	ln -sfn ../signoff/helenium_port $(SHIP_RUNS)/helenium_port
 	ln -sfn ../signoff/helenium $(SHIP_RUNS)/helenium
+
+# no reset reaches the data input of a register that makes a clock or a
+# gate enable, except through a register on that clock, in the synthesized
+# netlists of both levels
+.PHONY: check-clock-resets
+check-clock-resets: synth-port synth-top
+	CLOCK_RESET_PORT_NETLIST=$(PORT_DIR)/synth.v CLOCK_RESET_TOP_NETLIST=$(TOP_DIR)/synth.v \
+	  $(STA) -no_init -no_splash -exit scripts/clock_reset_paths.tcl
 
 # no control output unknown after reset, in four-state simulation
 .PHONY: xcheck
@@ -245,7 +254,7 @@ ci:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 PORT_VIEW_SOURCE=placed place-port
-	$(MAKE) --no-print-directory -j 3 --output-sync=target PORT_VIEW_SOURCE=placed ci-flow ci-early check-floorplan xcheck
+	$(MAKE) --no-print-directory -j 3 --output-sync=target PORT_VIEW_SOURCE=placed ci-flow ci-early check-floorplan check-clock-resets xcheck
 
 # design, bench, coverage and mutants of every level
 ci-signoff: ci-signoff-port ci-signoff-top

@@ -89,8 +89,12 @@ foreach port {0 1 2 3} {
 }
 
 # asynchronous resets
-# rst_n, cfg_rst_n and the link resets assert at any time and reach only reset
-# synchronizers, so their flight is bounded to one period instead of being timed to an edge
+# rst_n, cfg_rst_n and the link resets assert at any time and reach reset
+# synchronizers, whose outputs assert at once into the synchronous resets and
+# the cut readies and valids. the flops that make cfg_clk and the gate enables
+# take the core reset only through a register on clk, so no assertion can cut
+# a clock pulse, and the flight is bounded to one period instead of being timed
+# to an edge
 # each is launched on the clock of the domain it resets, so that synchronizer
 # data pins are constrained endpoints; the bound then replaces the check
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -70,8 +70,11 @@ set_output_delay {*}$link -max 600 $link_scan_output
 set_output_delay {*}$link -min 0 $link_scan_output
 
 # asynchronous resets
-# rst_n and lnk_rst_n assert at any time and reach only reset synchronizers,
-# so their flight is bounded to one period instead of being timed to an edge.
+# rst_n and lnk_rst_n assert at any time and reach synchronizers, whose reset
+# outputs assert at once into the synchronous resets and the cut readies and
+# valids. the gate's enable flop takes the core reset only through a register
+# on clk, so no assertion can cut a pulse of the gated clock, and the flight is
+# bounded to one period instead of being timed to an edge.
 # each is launched on its own domain's clock, so that the synchronizer data
 # pins they feed are constrained endpoints; the bound then replaces the check
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -17,6 +17,7 @@ module helenium_clocking (
 
   logic core_reset_n;
   logic cfg_reset_n;
+  logic clock_reset;
   logic divided;
   logic phase;
   logic cfg_clk_selected;
@@ -32,11 +33,18 @@ module helenium_clocking (
 
   assign rst_core = ~core_reset_n;
 
+  // The flops that make a clock or a gate enable take the core reset from this
+  // register. The synchronizer asserts rst_core at any time, and at their D
+  // inputs it could give a runt edge on cfg_clk, axi_clk or a gated clock.
+  always_ff @(posedge clk) begin
+    clock_reset <= rst_core;
+  end
+
   // divide by two
   // Only the core reset clears the divider, so that a configuration reset alone
   // never moves the phase of cfg_clk against clk.
   always_ff @(posedge clk) begin
-    if (rst_core) begin
+    if (clock_reset) begin
       divided <= 1'b0;
     end else begin
       divided <= ~divided;
@@ -47,14 +55,14 @@ module helenium_clocking (
   // raises cfg_clk, so that values crossing between the two clocks change only
   // at the other edges. The copy keeps data loads off the clock source.
   always_ff @(posedge clk) begin
-    if (rst_core) begin
+    if (clock_reset) begin
       phase <= 1'b0;
     end else begin
       phase <= ~phase;
     end
   end
 
-  assign cfg_edge_next = ~phase & ~rst_core;
+  assign cfg_edge_next = ~phase & ~clock_reset;
 
   helenium_clock_mux u_cfg_clock_mux (
     .clk_func    (divided),
@@ -86,8 +94,8 @@ module helenium_clocking (
   // The reset is folded into each enable flop so that the gate sees a single
   // short path from the flop placed beside it.
   always_ff @(posedge clk) begin
-    core_enable <= core_enable_next | rst_core;
-    data_enable <= data_enable_next | rst_core;
+    core_enable <= core_enable_next | clock_reset;
+    data_enable <= data_enable_next | clock_reset;
   end
 
   helenium_clock_gate u_core_gate (

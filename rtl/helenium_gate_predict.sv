@@ -33,24 +33,25 @@ module helenium_gate_predict (
   output logic [3:0] gate_en
 );
 
-  logic [1:0] settle;
+  logic [2:0] settle;
   logic       gating;
 
   // The configuration registers take their own reset only on the first
-  // cfg_clk edges after a core reset, so the gates stay open for two cycles
-  // whatever they hold. The gating bit is re-timed to clk here, which keeps
-  // the cfg_clk path off the enables.
+  // cfg_clk edges after a core reset, and cfg_clk starts two edges after it
+  // ends, so the gates stay open for three cycles whatever they hold. The
+  // gating bit is re-timed to clk here, which keeps the cfg_clk path off the
+  // enables.
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 2'd0;
+      settle <= 3'd0;
       gating <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
-      gating <= settle[1] && cfg_gating;
+      settle <= {settle[1:0], 1'b1};
+      gating <= settle[2] && cfg_gating;
     end
   end
 
-  assign settled = settle[1];
+  assign settled = settle[2];
 
   // Every term is an event that a gated flop must see on the edge after next,
   // or state that is still draining. The data region also runs whenever the

@@ -31,10 +31,13 @@ module helenium_port_core_control (
   assign pointer_reset = core_reset && link_reset;
 
   // gate wake
+  // The core reset reaches the gate's enable flop only through reset_recent,
+  // because the synchronizer asserts it at any time and the flop could then
+  // cut a pulse of the gated clock.
   always_ff @(posedge clk) begin
     reset_recent <= core_reset || link_reset;
   end
 
-  assign reset_wake = core_reset || link_reset || reset_recent;
+  assign reset_wake = link_reset || reset_recent;
 
 endmodule
