@@ -469,7 +469,9 @@ module helenium #(
 
   // scoreboards
   for (genvar port = 0; port < 4; port++) begin : g_scoreboard
-    helenium_scoreboard u_scoreboard (
+    helenium_scoreboard #(
+      .ENTRIES (ENTRIES)
+    ) u_scoreboard (
       .clk             (clk),
       .clk_core        (clk_core),
       .rst             (rst_core),

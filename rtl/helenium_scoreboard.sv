@@ -1,4 +1,6 @@
-module helenium_scoreboard (
+module helenium_scoreboard #(
+  parameter int ENTRIES = 128
+) (
   input  logic        clk,
   input  logic        clk_core,
   input  logic        rst,
@@ -89,6 +91,8 @@ module helenium_scoreboard (
   logic        hit_alloc;
   logic [7:0]  hit_clusters;
   logic [7:0]  lookup_clusters;
+  logic        lookup_snooped;
+  logic        check_snooped;
 
   // update stage
   logic [63:0] read_data [2];
@@ -113,6 +117,11 @@ module helenium_scoreboard (
   logic [SLOTS-1:0] push_select;
   logic [6:0]       bank_alloc_entry [2];
   logic [7:0]       bank_alloc_clusters [2];
+
+  // entries whose current life snooped this port
+  logic [127:0]        snooped;
+  logic [ENTRIES-1:0]  snooped_set;
+  logic [ENTRIES-1:0]  snooped_clear;
 
   function automatic logic [63:0] expand(input logic [7:0] clusters);
     logic [63:0] cores;
@@ -154,6 +163,36 @@ module helenium_scoreboard (
     end
   end
 
+  // A life snoops this port from its allocation push to its end. Acks and
+  // lines of an entry that is live on other ports only are dropped, because
+  // this port's word and generation still belong to an earlier life.
+  assign snooped_set = alloc_push ? ENTRIES'(1) << alloc_entry : '0;
+
+  always_comb begin
+    snooped_clear = '0;
+    for (int source = 0; source < 5; source++) begin
+      snooped_clear = snooped_clear | (ending_valid[source] ? ENTRIES'(1) << ending_entry[7*source +: 7] : '0);
+    end
+  end
+
+  for (genvar entry = 0; entry < 128; entry++) begin : g_snooped
+    if (entry < ENTRIES) begin : g_entry
+      always_ff @(posedge clk_core) begin
+        if (rst) begin
+          snooped[entry] <= 1'b0;
+        end else if (snooped_set[entry]) begin
+          snooped[entry] <= 1'b1;
+        end else if (snooped_clear[entry]) begin
+          snooped[entry] <= 1'b0;
+        end
+      end
+    end else begin : g_unused
+      assign snooped[entry] = 1'b0;
+    end
+  end
+
+  assign lookup_snooped = snooped[lookup_index];
+
   // The check registers and the macros run on the free-running clock, because
   // an ack comes without warning and the gate only opens for the edge after.
   always_ff @(posedge clk) begin
@@ -175,6 +214,7 @@ module helenium_scoreboard (
     check_shared <= ack_state == 2'd1;
     check_ack_gen <= ack_gen;
     check_was_live <= lookup_live;
+    check_snooped <= lookup_snooped;
     check_ends <= ends_now;
     check_reissued <= reissued_now;
     check_received <= lookup_received || received_now;
@@ -188,7 +228,7 @@ module helenium_scoreboard (
   end
 
   // generation checks, on registered lookups
-  assign check_live = check_was_live && !check_ends;
+  assign check_live = check_was_live && check_snooped && !check_ends;
   assign gen_ok = check_valid && check_live && !check_reissued && check_ack_gen == check_gen;
   assign in_life = 2'(check_gen - check_ack_gen) <= check_retries;
 
