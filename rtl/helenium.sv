@@ -168,6 +168,8 @@ module helenium #(
   logic [6:0]   release_entry;
   logic [3:0]   pending_any;
   logic         tick;
+  logic [3:0]   grant_wait;
+  logic [3:0]   hold_ports;
   logic [27:0]  lookup_index;
   logic [7:0]   lookup_gen;
   logic [7:0]   lookup_retries;
@@ -180,6 +182,8 @@ module helenium #(
   logic [3:0]   reissue_read;
   logic [6:0]   reissue_entry;
   logic [3:0]   reissue_grant;
+  logic         reissue_serve_valid;
+  logic [6:0]   reissue_serve_entry;
   logic [3:0]   check_data;
   logic [27:0]  check_entry;
   logic [23:0]  check_owner;
@@ -405,10 +409,17 @@ module helenium #(
   );
 
   // per-entry state
+  // The tick count runs on the free-running clock, so that its phase never
+  // depends on how long the gate was closed. Acks queued behind a data ack
+  // that waits for its grant wait with it, so the count pauses while a port
+  // waits that an entry in its hold has snooped.
+  assign grant_wait = dat_req & ~dat_gnt;
+
   helenium_tick u_tick (
-    .clk         (clk_core),
+    .clk         (clk),
     .rst         (rst_core),
     .cfg_timeout (timeout_setting),
+    .pause       (|(grant_wait & hold_ports)),
     .tick        (tick)
   );
 
@@ -441,8 +452,11 @@ module helenium #(
     .sent_valid       (sent_valid),
     .sent_entry       (select_entry),
     .tick             (tick),
+    .hold_ports       (hold_ports),
     .asked_valid      (rty_valid),
     .asked_entry      (rty_entry),
+    .serve_valid      (reissue_serve_valid),
+    .serve_entry      (reissue_serve_entry),
     .port_index       (lookup_index),
     .port_gen         (lookup_gen),
     .port_retries     (lookup_retries),
@@ -548,7 +562,8 @@ module helenium #(
   helenium_combiner #(
     .ENTRIES (ENTRIES)
   ) u_combiner (
-    .clk          (clk_core),
+    .clk          (clk),
+    .clk_core     (clk_core),
     .rst          (rst_core),
     .done_valid   (done_valid),
     .done_entry   (done_entry),
@@ -621,6 +636,8 @@ module helenium #(
     .error_valid     (error_valid),
     .error_entry     (error_entry),
     .ack_hold        (ack_hold),
+    .serve_valid     (reissue_serve_valid),
+    .serve_entry     (reissue_serve_entry),
     .busy_port       (reissue_port_busy),
     .busy            (reissue_busy)
   );
@@ -668,7 +685,8 @@ module helenium #(
   end
 
   helenium_databuf u_databuf (
-    .clk            (clk_data),
+    .clk            (clk),
+    .clk_data       (clk_data),
     .rst_core       (rst_core),
     .dat_req        (dat_req),
     .dat_gnt        (dat_gnt),

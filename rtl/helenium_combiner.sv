@@ -2,6 +2,7 @@ module helenium_combiner #(
   parameter int ENTRIES = 128
 ) (
   input  logic         clk,
+  input  logic         clk_core,
   input  logic         rst,
 
   input  logic [3:0]   done_valid,
@@ -42,6 +43,8 @@ module helenium_combiner #(
   logic        link_change;
 
   // errors ahead of the scan
+  // The scan runs on the free-running clock, because a link reset can arrive
+  // while the core region is idle and the gate opens only for the edge after.
   helenium_combiner_scan #(
     .ENTRIES (ENTRIES)
   ) u_scan (
@@ -62,7 +65,7 @@ module helenium_combiner #(
   assign slow_mask = error_valid ? 4'hf : scan_mask;
   assign slow_error = error_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       count_error <= 1'b0;
     end else begin
@@ -91,7 +94,7 @@ module helenium_combiner #(
   // The completions of a cycle are registered first. With the queue empty,
   // the response stage takes the first of them directly, and the rest are
   // queued behind it in completion order.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       waiting_valid <= 5'd0;
     end else begin
@@ -99,7 +102,7 @@ module helenium_combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     waiting_entry <= ending_entry;
   end
 
@@ -118,7 +121,7 @@ module helenium_combiner #(
     .ENTRIES (ENTRIES),
     .SOURCES (5)
   ) u_queue (
-    .clk        (clk),
+    .clk        (clk_core),
     .rst        (rst),
     .push_valid (waiting_valid),
     .push_entry (waiting_entry),

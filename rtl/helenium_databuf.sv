@@ -1,5 +1,6 @@
 module helenium_databuf (
   input  logic          clk,
+  input  logic          clk_data,
   input  logic          rst_core,
 
   input  logic [3:0]    dat_req,
@@ -61,6 +62,9 @@ module helenium_databuf (
   logic         output_busy;
 
   // grants
+  // The grant unit runs on the free-running clock, because a data request can
+  // arrive while the data gate is closed. The request also opens the gate for
+  // the edge after the grant, so the gated lines always take it.
   helenium_databuf_grant u_grant (
     .clk          (clk),
     .rst          (rst_core),
@@ -74,7 +78,7 @@ module helenium_databuf (
   // lines of each port
   for (genvar port = 0; port < 4; port++) begin : g_port
     helenium_databuf_port u_port (
-      .clk          (clk),
+      .clk          (clk_data),
       .rst          (rst_core),
       .granted      (dat_gnt[port]),
       .grant_line   (grant_line),
@@ -109,7 +113,7 @@ module helenium_databuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (rst_core) begin
       beat_valid <= 4'b0;
     end else begin
@@ -117,7 +121,7 @@ module helenium_databuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     beat_last <= arriving_last;
     beat_line <= arriving_line;
     beat_data <= arriving_data;
@@ -140,7 +144,7 @@ module helenium_databuf (
   assign drop = |line_discard;
   assign done_next = |line_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (rst_core) begin
       done_valid <= 1'b0;
       done_entry <= 7'd0;
@@ -154,7 +158,7 @@ module helenium_databuf (
 
   // four slices of 64 bits, row 2*line + beat
   helenium_ram_128x64 u_ram0 (
-    .clk          (clk),
+    .clk          (clk_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[63:0]),
@@ -164,7 +168,7 @@ module helenium_databuf (
   );
 
   helenium_ram_128x64 u_ram1 (
-    .clk          (clk),
+    .clk          (clk_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[127:64]),
@@ -174,7 +178,7 @@ module helenium_databuf (
   );
 
   helenium_ram_128x64 u_ram2 (
-    .clk          (clk),
+    .clk          (clk_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[191:128]),
@@ -184,7 +188,7 @@ module helenium_databuf (
   );
 
   helenium_ram_128x64 u_ram3 (
-    .clk          (clk),
+    .clk          (clk_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[255:192]),
@@ -195,7 +199,7 @@ module helenium_databuf (
 
   // lines in grant order
   helenium_databuf_lines u_lines (
-    .clk          (clk),
+    .clk          (clk_data),
     .rst          (rst_core),
     .push         (push),
     .push_line    (beat_line),
@@ -211,7 +215,7 @@ module helenium_databuf (
 
   // beats out under credits
   helenium_databuf_output u_output (
-    .clk            (clk),
+    .clk            (clk_data),
     .rst            (rst_core),
     .line_ready     (line_ready),
     .head_line      (head_line),
@@ -230,6 +234,6 @@ module helenium_databuf (
 
   assign idle = empty & ~output_busy & ~done_valid;
 
-  one_beat_per_cycle : assert property (@(posedge clk) disable iff (rst_core) (dat_valid & (dat_valid - 4'd1)) == 4'd0);
+  one_beat_per_cycle : assert property (@(posedge clk_data) disable iff (rst_core) (dat_valid & (dat_valid - 4'd1)) == 4'd0);
 
 endmodule

@@ -33,9 +33,12 @@ module helenium_entries #(
   input  logic          sent_valid,
   input  logic [6:0]    sent_entry,
   input  logic          tick,
+  output logic [3:0]    hold_ports,
 
   input  logic [3:0]    asked_valid,
   input  logic [27:0]   asked_entry,
+  input  logic          serve_valid,
+  input  logic [6:0]    serve_entry,
 
   input  logic [27:0]   port_index,
   output logic [7:0]    port_gen,
@@ -76,12 +79,16 @@ module helenium_entries #(
   logic [SLOTS-1:0] sent_hot;
   logic [SLOTS-1:0] release_hot;
   logic [SLOTS-1:0] asked_hot;
+  logic [SLOTS-1:0] serve_hot;
+  logic [SLOTS-1:0] kept;
+  logic [SLOTS-1:0] accept_any;
   logic [3:0]       issue_port_hot;
 
   logic [SLOTS-1:0] busy;
   logic [SLOTS-1:0] live;
   logic [SLOTS-1:0] received;
   logic [SLOTS-1:0] release_ready;
+  logic [SLOTS-1:0] release_on_send;
   logic [3:0]       pending [SLOTS];
   logic [7:0]       gen [SLOTS];
   logic [7:0]       retries [SLOTS];
@@ -90,9 +97,12 @@ module helenium_entries #(
   logic [5:0]       owner [SLOTS];
   logic [1:0]       die [SLOTS];
   logic [3:0]       shared [SLOTS];
+  logic [3:0]       entry_hold_ports [SLOTS];
 
   logic             pick_valid;
   logic [6:0]       pick_entry;
+  logic             send_release;
+  logic             release_counted;
   logic [3:0]       column_any;
 
   // event decoders
@@ -140,6 +150,7 @@ module helenium_entries #(
         .written        (written_hot[slot]),
         .sent           (sent_hot[slot]),
         .tick           (tick),
+        .hold_ports     (entry_hold_ports[slot]),
         .release_now    (release_hot[slot]),
         .busy           (busy[slot]),
         .live           (live[slot]),
@@ -153,7 +164,8 @@ module helenium_entries #(
         .die            (die[slot]),
         .shared         (shared[slot]),
         .complete       (complete[slot]),
-        .release_ready  (release_ready[slot])
+        .release_ready  (release_ready[slot]),
+        .release_on_send (release_on_send[slot])
       );
     end else begin : g_unused
       assign busy[slot] = 1'b0;
@@ -169,6 +181,16 @@ module helenium_entries #(
       assign shared[slot] = 4'd0;
       assign complete[slot] = 1'b0;
       assign release_ready[slot] = 1'b0;
+      assign release_on_send[slot] = 1'b0;
+      assign entry_hold_ports[slot] = 4'd0;
+    end
+  end
+
+  // ports that an entry in its hold has snooped
+  always_comb begin
+    hold_ports = 4'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      hold_ports = hold_ports | entry_hold_ports[slot];
     end
   end
 
@@ -197,11 +219,12 @@ module helenium_entries #(
   assign response_shared = shared[response_index];
   assign response_retries = retries[response_index];
 
-  // entries named by a partition's waiting reissue request
+  // entries kept for a reissue request
   // A partition never withdraws a reissue request, so one raised before its
-  // entry ended can still be waiting. The entry is kept until the request is
-  // taken and dropped, because once handed to a new request the old one
-  // would read the new request's owed cores and reissue it early.
+  // entry ended can still be waiting, and the reissue unit reads the entry's
+  // owed cores some cycles after it takes the request. The entry is kept
+  // from the request until the unit has dropped it, because once handed to
+  // a new request the old one would reissue the new request early.
   always_comb begin
     asked_hot = '0;
     for (int port = 0; port < 4; port++) begin
@@ -209,30 +232,49 @@ module helenium_entries #(
     end
   end
 
+  assign serve_hot = serve_valid ? SLOTS'(1) << serve_entry : '0;
+  assign kept = asked_hot | serve_hot;
+  assign accept_any = accept_hot[0] | accept_hot[1] | accept_hot[2] | accept_hot[3];
+
   // release, one entry a cycle
   // The pick is registered and its entry is masked for the cycle in which it
   // leaves, which keeps the 128-wide search off the state update.
   helenium_pick #(
     .WIDTH (SLOTS)
   ) u_release_pick (
-    .request (release_ready & ~release_hot & ~asked_hot),
+    .request (release_ready & ~release_hot & ~kept),
     .valid   (pick_valid),
     .index   (pick_entry)
   );
+
+  // An entry that waits only for its response is released on the edge that
+  // sends it, so that it can serve the next request one edge later. The pick
+  // goes first, and an entry that loses to it is picked a cycle later.
+  assign send_release = sent_valid && (release_on_send[sent_entry] && !kept[sent_entry] && !accept_any[sent_entry]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= pick_valid;
+      release_valid <= pick_valid || send_release;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_entry <= pick_entry;
+    release_entry <= pick_valid ? pick_entry : sent_entry;
   end
 
   // occupancy
+  // A release is counted one edge late, which keeps STATUS on the timing of
+  // the release pick.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_counted <= 1'b0;
+    end else begin
+      release_counted <= release_valid;
+    end
+  end
+
   always_comb begin
     column_any = 4'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -245,11 +287,12 @@ module helenium_entries #(
       in_use <= 8'd0;
       pending_any <= 4'd0;
     end else begin
-      in_use <= in_use + 8'(alloc_valid) - 8'(release_valid);
+      in_use <= in_use + 8'(alloc_valid) - 8'(release_counted);
       pending_any <= column_any;
     end
   end
 
   no_lost_busy : assert property (@(posedge clk) disable iff (rst) !(alloc_valid && busy[alloc_entry]));
+  no_release_while_kept : assert property (@(posedge clk) disable iff (rst) !(release_valid && kept[release_entry]));
 
 endmodule

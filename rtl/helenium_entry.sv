@@ -31,7 +31,9 @@ module helenium_entry (
   output logic [1:0]  die,
   output logic [3:0]  shared,
   output logic        complete,
-  output logic        release_ready
+  output logic [3:0]  hold_ports,
+  output logic        release_ready,
+  output logic        release_on_send
 );
 
   logic [3:0] clear;
@@ -40,6 +42,7 @@ module helenium_entry (
   logic       link_now;
   logic       needs_hold;
   logic [1:0] age;
+  logic [3:0] targets;
   logic       response_wait;
   logic       data_pending;
   logic [5:0] owner_next;
@@ -58,7 +61,11 @@ module helenium_entry (
   // answer cannot match a later life after the generation wraps.
   assign needs_hold = |retries || (status != 2'd0);
 
+  // ports whose grant waits pause the tick count while the hold runs
+  assign hold_ports = (busy && needs_hold && (age != 2'd3)) ? targets : 4'd0;
+
   assign release_ready = busy && !live && !response_wait && !data_pending && (!needs_hold || age == 2'd3);
+  assign release_on_send = busy && !live && !data_pending && !needs_hold;
 
   always_comb begin
     owner_next = 6'd0;
@@ -96,6 +103,7 @@ module helenium_entry (
   always_ff @(posedge clk) begin
     if (alloc) begin
       retries <= 8'd0;
+      targets <= alloc_targets;
       id <= alloc_id;
       status <= 2'd0;
       received <= 1'b0;

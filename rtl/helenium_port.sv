@@ -100,8 +100,9 @@ module helenium_port #(
 
   // regional clock gate
   // resets hold the gate open until two edges after release, because the gated
-  // flops must apply them even at an idle port. the other local terms are
-  // gated flops that hold while the gate is closed, and the receive level.
+  // flops must apply them even at an idle port. the receive level opens the
+  // gate for the receive flit registers, and the other local terms are state
+  // that is still draining.
   always_ff @(posedge clk) begin
     gate_enable <= gate_en || reset_wake || (receive_read_level != 4'd0) || command_valid || receive_busy || timeout_busy;
   end
@@ -224,10 +225,10 @@ module helenium_port #(
     .storage       (receive_storage)
   );
 
-  // the write pointer is synchronized on the ungated clock to let a flit wake
-  // an idle port
+  // the read side runs on the ungated clock, so that a flit leaves an idle port
+  // at the same edge whether or not the gate is closed
   helenium_port_fifo_read u_receive_read (
-    .clk           (core_clock),
+    .clk           (clk),
     .sync_clk      (clk),
     .pointer_reset (core_pointer_reset),
     .advance       (receive_advance),
@@ -238,7 +239,8 @@ module helenium_port #(
   );
 
   helenium_port_receive u_receive (
-    .clk         (core_clock),
+    .clk         (clk),
+    .gated_clk   (core_clock),
     .core_reset  (core_reset),
     .link_reset  (link_reset),
     .level       (receive_read_level),
@@ -268,6 +270,7 @@ module helenium_port #(
     .ENTRIES (ENTRIES)
   ) u_timeout (
     .clk           (core_clock),
+    .tick_clk      (clk),
     .core_reset    (core_reset),
     .link_reset    (link_reset),
     .cfg_timeout   (cfg_timeout),

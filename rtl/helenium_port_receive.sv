@@ -1,5 +1,6 @@
 module helenium_port_receive (
   input  logic             clk,
+  input  logic             gated_clk,
   input  logic             core_reset,
   input  logic             link_reset,
   input  logic [3:0]       level,
@@ -132,7 +133,10 @@ module helenium_port_receive (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The flit registers stay behind the gate. They load only at the edge after
+  // a flit left, and the gate is open there because the level was non-empty
+  // one edge before.
+  always_ff @(posedge gated_clk) begin
     if (out_valid && !out_beat) begin
       ack_entry <= out_flit[6:0];
       ack_gen <= out_flit[8:7];
@@ -142,7 +146,7 @@ module helenium_port_receive (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (out_valid && out_beat) begin
       dat_data <= out_flit;
     end

@@ -2,6 +2,7 @@ module helenium_port_timeout #(
   parameter int ENTRIES = 128
 ) (
   input  logic        clk,
+  input  logic        tick_clk,
   input  logic        core_reset,
   input  logic        link_reset,
   input  logic [15:0] cfg_timeout,
@@ -34,13 +35,18 @@ module helenium_port_timeout #(
   logic [6:0]         candidate_entry;
   logic               candidate_cancel;
   logic               candidate_free;
+  logic               cleared_valid;
+  logic [6:0]         cleared_entry;
   logic               present_free;
   logic               pick;
 
   // tick, paused while a grant is awaited
+  // The count is on the ungated clock, so that its phase never depends on how
+  // long the gate was closed. A tick only acts while an entry runs, and a
+  // running entry keeps the gate open.
   assign period = (cfg_timeout < 16'd16) ? 16'd16 : cfg_timeout;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tick_clk) begin
     if (core_reset) begin
       count <= 16'd1;
       tick <= 1'b0;
@@ -93,8 +99,22 @@ module helenium_port_timeout #(
   // the pick is registered as a candidate before rty_entry to keep the search
   // over all entries off the handshake with the top. a candidate is dropped
   // when its entry is restarted or cleared, on the edge of the pick or later.
+  // a restart in the cycle of the pick shows in running and a clear does not,
+  // so each clear is kept for a cycle and compared with the new candidate.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cleared_valid <= 1'b0;
+    end else begin
+      cleared_valid <= rty_clr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cleared_entry <= rty_clr_entry;
+  end
+
   assign present_free = !rty_valid || rty_ready;
-  assign candidate_cancel = link_reset || (|(running & (ENTRIES'(1) << candidate_entry))) || (start && start_entry == candidate_entry) || (rty_clr && rty_clr_entry == candidate_entry);
+  assign candidate_cancel = link_reset || (|(running & (ENTRIES'(1) << candidate_entry))) || (start && start_entry == candidate_entry) || (rty_clr && rty_clr_entry == candidate_entry) || (cleared_valid && cleared_entry == candidate_entry);
   assign candidate_free = !candidate_valid || candidate_cancel || present_free;
   assign pick = reached[ENTRIES-1] && candidate_free && !link_reset;
   assign picked = pick ? lowest : '0;

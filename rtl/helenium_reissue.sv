@@ -60,6 +60,10 @@ module helenium_reissue (
   // ack reads held back in a partition
   output logic [3:0]   ack_hold,
 
+  // entry under handling, kept from release
+  output logic         serve_valid,
+  output logic [6:0]   serve_entry,
+
   output logic [3:0]   busy_port,
   output logic         busy
 );
@@ -220,6 +224,9 @@ module helenium_reissue (
   end
 
   assign error_entry = entry;
+
+  assign serve_valid = state != IDLE;
+  assign serve_entry = entry;
 
   // ack hold
   // Acks keep the scoreboard read port and hold off a reissue of the same

@@ -2,6 +2,7 @@ module helenium_tick (
   input  logic        clk,
   input  logic        rst,
   input  logic [15:0] cfg_timeout,
+  input  logic        pause,
   output logic        tick
 );
 
@@ -16,8 +17,10 @@ module helenium_tick (
       count <= 16'd1;
       tick <= 1'b0;
     end else begin
-      tick <= count >= period;
-      count <= (count >= period) ? 16'd1 : count + 16'd1;
+      tick <= !pause && (count >= period);
+      if (!pause) begin
+        count <= (count >= period) ? 16'd1 : count + 16'd1;
+      end
     end
   end
 
