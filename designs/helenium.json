@@ -123,7 +123,7 @@
       "+test=reissue",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_cfg",
+      "+test=reset_cfg +verilator+rand+reset+1",
       "+test=backpressure",
       "+test=config",
       "+test=reuse_after_error",
