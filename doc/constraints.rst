@@ -74,24 +74,31 @@ Port             ``func``        ``shift``         Effect
                                                    open
 ================ =============== ================= ========================================
 
-``scan_en`` keeps no constant in ``func``. It is timed like the other west
-inputs, so that the scan paths get their hold repair in the layout flow.
+``scan_en`` keeps no constant in ``func``. It is timed as an input on
+``clk``, with the budget given below, so that the scan paths get their hold
+repair in the layout flow.
 
 Top-level budgets
 -----------------
 
-The top's budgets are the specification's.
+The budgets of the request, response, link and AXI4-Lite ports are the
+specification's.
 
 ============================================ ============== ========= ========== ==========
 Ports                                        Clock          Input     Output     Minimum
 ============================================ ============== ========= ========== ==========
 ``req_``, ``rsp_``                           ``clk``        400       400        0
-``scan_en``, core chains                     ``clk``        400       400        0
+core chains                                  ``clk``        400       400        0
+``scan_en``                                  ``clk``        100                  0
 link chain of ``u_portN``                    ``pN_lnk_clk`` 400       400        0
 AXI4-Lite ``axi_`` (not ``axi_clk``)         ``cfg_clk``    1000      1000       0
 ``pN_tx_``, ``pN_rx_``                       ``pN_lnk_clk`` 350       350        0
 every port but clocks and mode pins, shift   ``clk``        2000      2000       0
 ============================================ ============== ========= ========== ==========
+
+``scan_en`` gets 100 in ``func`` because its one-period bound into the
+partitions' link flops, given under Exceptions, has to cover the trunk across
+the top and the partition's own tree.
 
 Each partition has a core chain and a link chain, and the top has two chains
 of its own. The chain of bit ``k`` of ``scan_in`` and ``scan_out`` is:
@@ -125,9 +132,9 @@ Ports                              Dir    Budget   Minimum Top's share
 ``rty_clr``, ``rty_clr_entry``                             with 100 left for placement
 ``cfg_timeout``                    in     600      0       the TIMEOUT register near the north edge,
                                                            up to 350 um from ``u_port3``
-``scan_en``, ``scan_in``           in     600      0       400 at the top's pin and about 200 um to
-                                                           the partition, ``scan_in[1]`` on
-                                                           ``lnk_clk``
+``scan_en``, ``scan_in``           in     600      0       400 at the top's pin (100 for
+                                                           ``scan_en``) and about 200 um to the
+                                                           partition, ``scan_in[1]`` on ``lnk_clk``
 ``ack_entry``, ``ack_valid``       out    240      -55     the scoreboard's read port beside the
                                                            partition: 55 of setup and 185 for the
                                                            address mux and 40 um of wire

@@ -149,7 +149,8 @@ Bits     Field     Meaning
 9        data      a data line for this ID is sent on ``rsp_dat_``
 15:10    owner     core that forwarded the line, 0 when ``data`` is 0
 17:16    die       die of that core, 0 when ``data`` is 0
-21:18    shared    bit ``d``: an accepted ack of die ``d`` had state 1
+21:18    shared    bit ``d``: an ack flit of die ``d`` with state 1
+                   cleared owed cores of the request
 23:22    reissues  reissue commands sent for the request, saturating at 3
 63:24    (none)    zero
 ======== ========= ========================================================
@@ -167,12 +168,21 @@ whatever its mask. Any other request with an all-zero mask takes no entry and ge
 responses of requests that take an entry. When both kinds of response wait,
 they are sent alternately.
 
-Any other request takes an entry from a free list kept in first-in,
-first-out order. For each die ``d`` with a non-zero mask byte, port ``d``
-sends one core snoop to each of the eight cores of every flagged cluster, in
-order of rising cluster and then rising core, two flits for each cluster and
-four snoops in each flit: core ``8c+k`` of cluster ``c`` goes in slot ``k mod
-4`` of the cluster's flit ``k div 4``. A reissue may leave out a flit whose
+Any other request takes an entry from the free list. After a core reset the
+list holds every entry in rising order, so the first requests take entries
+0, 1, 2 and so on. Released entries join the tail of the list. An entry
+that ends with no line and no hold joins at the edge ``P`` that raises its
+response on ``rsp_valid``, and with the list empty it goes to the request
+taken at edge ``P+1``. Other entries are picked as they become ready, one
+per cycle and the lowest-numbered first, and a pick at edge ``P`` moves the
+entry of that response one cycle later. An entry that became ready later can
+therefore be handed out before one that became ready earlier.
+
+For each die ``d`` with a non-zero mask byte, port ``d`` sends one core
+snoop to each of the eight cores of every flagged cluster, in order of
+rising cluster and then rising core, two flits for each cluster and four
+snoops in each flit: core ``8c+k`` of cluster ``c`` goes in slot ``k mod 4``
+of the cluster's flit ``k div 4``. A reissue may leave out a flit whose
 four slots would all be empty. Snoops of one request are never interleaved with
 another request's on one port. Ports proceed independently, so the order of
 snoops of two requests can differ between ports.
@@ -201,10 +211,13 @@ Time-out and reissue
 ~~~~~~~~~~~~~~~~~~~~
 
 Each port times every entry that has owed cores on that port. A global tick
-occurs every ``TIMEOUT`` core cycles. An entry's time-out expires on the
-second tick after its snoops or its last reissue were queued, so between
-``TIMEOUT`` and twice ``TIMEOUT`` cycles later. Ticks of a port pause while
-its receive side waits for a data grant. At the ports, a reissue snoop of a
+occurs every ``TIMEOUT`` core cycles, counted from the end of a core reset
+whatever ``gating`` holds. A lower ``TIMEOUT`` applies to the
+period in progress, which ends at once if it has already lasted that long.
+An entry's time-out expires on the second tick after its snoops or its last
+reissue were queued, so between ``TIMEOUT`` and twice ``TIMEOUT`` cycles
+later. Ticks of a port pause while its receive side waits for a data
+grant. At the ports, a reissue snoop of a
 request therefore never reaches ``pN_tx_data`` sooner than ``TIMEOUT``
 cycles after the earliest edge at which its previous attempt on that port
 can have been queued. For the first attempt that is the edge that took the
@@ -223,11 +236,15 @@ counted, because cores answer snoops in the order received and the link
 keeps order, so the ack of the newest attempt comes last. If the limit is
 reached, the request completes with status 1, every owed mask of the entry
 is cleared, its generation advances on every port and every port's time-out
-for it is stopped. Status 1 takes precedence over status 2 and over a
-completion in the same cycle. Note that after a response with status 1 or 2,
-a copy of that request's snoops can still reach a core for up to three
-time-out periods and make it give up its line; the home agent must not rely
-on a line granted in that window.
+for it is stopped. Snoops of the request that have not yet left on
+``pN_tx_data`` by then may still be sent or may be dropped. Status 1 takes
+precedence over status 2 and over a completion in the same cycle.
+
+Note that after a response with status 1 or 2, a copy of that request's
+snoops can still reach a core for up to three time-out periods and make it
+give up its line. This window rests on the bound given under Entry release,
+so it is longer if the link delivers a snoop later than that. The home agent
+must not rely on a line granted in the window.
 
 One reissue request is handled at a time, in round robin over the ports. It
 reads the owed mask through the port's scoreboard, whose single read port
@@ -277,22 +294,35 @@ beats are written. An accepted line is sent on ``rsp_dat_`` as two beats with
 the request's ID, ``rsp_dat_last`` on the second, as soon as beat credits
 allow, and whether or not the request has completed. Lines leave in the
 order of their grants, and the two beats of one line are never interleaved
-with another line's. When two ports deliver data-carrying acks for one
-entry in the same cycle, the lowest port's line is kept. A line that is not
-accepted is discarded. A request sends at most one line. The ack part of a
-data-carrying ack flit follows the rules for acks.
+with another line's. A line that is not accepted is discarded. It keeps its
+place in grant order until its second beat is written, and passing over it
+takes a cycle of its own, so each discarded line ahead of an accepted line
+delays that line by one cycle.
+
+A request sends at most one line. Grants go round robin over the ports, at
+most one every two cycles, and a line is decided when its granted ack flit
+is checked. When two ports bring data-carrying acks for one entry, the line
+of the ack flit granted first is kept, which can be the higher port's. The
+ack part of a data-carrying ack flit follows the rules for acks, so an ack
+part that is dropped sets no ``shared`` bit even when its line is accepted.
 
 Entry release
 ~~~~~~~~~~~~~
 
-An entry returns to the free list when its response has been issued and its
-line, if accepted, has been written into the buffer. An entry that was
+An entry returns to the free list when its response has been issued, its
+line, if accepted, has been written into the buffer, and no reissue request
+of any port names it or is being handled for it. An entry that was
 reissued, or completed with status 1 or 2, may still have a copy of a snoop
 in a die. It returns only from the third tick of the top's own time-out
 count after its last snoop command on any port (its allocation or its last
 reissue), so that an old answer cannot match a later life of the entry once
-the 2-bit generation has wrapped. This holds when every ack reaches the block
-within twice ``TIMEOUT`` cycles of its snoop, or never.
+the 2-bit generation has wrapped. The top's count pauses while the receive
+side of a port waits for a data grant and an entry whose hold is running has
+snooped that port, so an answer that waits in a receive FIFO keeps the
+entry. This holds when every ack reaches ``pN_rx``
+within twice ``TIMEOUT`` cycles of the edge that queued its snoop's command,
+time that the snoop waits behind ``pN_tx_ready`` low included, or never
+arrives.
 
 Order between responses and data
 --------------------------------
@@ -331,20 +361,24 @@ Credits
 Both west outputs use credits. After a core reset the block holds no credit
 of either kind. A cycle with ``rsp_credit`` high adds one response credit,
 and one with ``rsp_dat_credit`` high adds one beat credit. Each response uses
-one response credit and each beat one beat credit. A beat credit can be used from
-the second cycle after the one in which it arrives. The home agent must not
-hold more than 64 of either outstanding. With no beat credit, lines wait in
-the buffer, and once the buffer is full the data grants stop and data ack
-flits wait in the receive FIFOs.
+one response credit and each beat one beat credit. A response credit
+sampled at core edge ``c`` allows a response on ``rsp_valid`` from edge
+``c+2``, and a beat credit allows a beat on ``rsp_dat_valid`` from edge
+``c+3``. The home agent must not hold more than 64 of either outstanding.
+With no beat credit, lines wait in the buffer, and once the buffer is full
+the data grants stop and data ack flits wait in the receive FIFOs.
 
 Clocks and resets
 -----------------
 
 ``cfg_clk`` is ``clk`` divided by two on the block, synchronous to it. It is
 forwarded on ``axi_clk``, and the AXI4-Lite port delays count from the same
-edges. The divider is held by the core reset, so ``cfg_clk`` and ``axi_clk``
-stay low during a core reset, and ``cfg_clk`` rises at the first ``clk`` edge
-after the core reset is released and at every second edge after that. An
+edges. The divider takes the core reset through a register on ``clk``, so
+``cfg_clk`` and ``axi_clk`` change only at ``clk`` edges. They may rise once
+more at the first ``clk`` edge after ``rst_n`` falls and are low from the
+second until the core reset ends. ``cfg_clk`` rises at the second ``clk``
+edge after the core reset is released and at every second edge after
+that. An
 AXI4-Lite transfer in progress pauses during a core reset. Link clocks are
 asynchronous to ``clk`` and to each other.
 
@@ -366,13 +400,22 @@ clocks that it reaches. No port accepts a transfer while the logic behind it
 is in reset: ``req_ready`` is low during a core reset, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` during a configuration reset, and
 ``pN_rx_ready`` and ``pN_tx_valid`` during a core or link reset of port N.
+``axi_bvalid`` and ``axi_rvalid`` are low during a configuration reset, so
+the fabric never sees a response of a transfer that the reset abandoned.
 
 During a core reset, and after it until port N's link has been reset,
 ``pN_rx_rst_req`` is high and ``pN_rx_ready`` low, so no flit sent before the
-core reset reaches a new entry. ``pN_rx_rst_req`` falls after ``pN_lnk_rst_n``
-has been asserted while the core was out of reset. The adapter answers a high
-``pN_rx_rst_req`` by resetting the link; if it resets the link while the
-core is still in reset, the request stays high and it resets again.
+core reset reaches a new entry. ``pN_rx_rst_req`` falls while
+``pN_lnk_rst_n`` is low and the core is out of reset, as seen on
+``pN_lnk_clk``, so a link reset that is still asserted when the core reset is
+released also clears it. The adapter answers a high ``pN_rx_rst_req`` by
+resetting the link. If the link reset ends while the core is still in reset,
+the request stays high and the adapter resets the link again.
+
+A core reset returns every entry and every generation to its first value,
+so an answer to a snoop sent before it could match a new request. A die
+must therefore not answer, after the link reset that ``pN_rx_rst_req`` asks
+for, a snoop that it received before that link reset.
 
 During a link reset of port N, and until no entry is pending on port N
 after it, requests that target die N wait at the intake and no reissue
@@ -380,9 +423,13 @@ command is sent on port N. A reissue request of port N taken in that time is
 dropped, as one for an entry that owes nothing, unless the entry has reached
 its limit, in which case it completes with status 1. Snoop commands
 queued for port N when its link reset starts are dropped, so no snoop of a
-request that the reset completed with status 2 crosses the link after it. Requests that owe acks on
-port N are completed with status 2 as soon as their other ports have
-answered, and they keep any line already accepted.
+request that the reset completed with status 2 crosses the link after it.
+Requests that owe acks on port N are completed with status 2 as soon as
+their other ports have answered, and they keep any line already accepted.
+An ack of port N that left the receive FIFO before the link reset reached
+the core domain is still checked. When it is the last ack that its request
+owes on port N, the outcome is free. The request ends with status 0 or 2,
+whichever of the ack and the clearing scan reaches the entry first.
 
 The core domain sees a link reset through a synchronizer, and the top then
 clears port N in a scan of one entry per core cycle, entry 0 first. Core
@@ -390,8 +437,11 @@ edges are counted here from ``F``, the first ``clk`` edge after
 ``pN_lnk_rst_n`` falls. With a response credit available and no other
 response waiting, the status 2 response of a request on entry ``e`` is on
 ``rsp_valid`` no later than edge ``F+e+8``, so the scan over all entries ends
-by edge ``F+ENTRIES+8`` (``F+72`` with 64 entries). A link reset may end
-before the scan does, because the minimum of 16 cycles is shorter.
+by edge ``F+ENTRIES+8`` (``F+72`` with 64 entries). A link reset of another
+port that starts during the scan starts the scan again at entry 0 for every
+port that it still clears, and the bound then counts from that later
+reset's ``F``. A link reset may end before the scan does, because the
+minimum of 16 cycles is shorter.
 
 The commands that are dropped include the one that waits in the top's
 command register of port N behind a full command queue, whether it carries a
@@ -406,7 +456,13 @@ Throughput and latency
 The intake takes one request per cycle. Each port sends one flit per link
 cycle while it has snoops to send and ``pN_tx_ready`` is high. A request
 with one cluster on every die needs two flits on every port and sustains one
-request every two cycles.
+request every two cycles. With ``ENTRIES`` entries the block takes one
+request per cycle while each response is on ``rsp_valid`` within
+``ENTRIES`` cycles of the edge that took its request.
+
+Responses that wait leave on ``rsp_valid`` one per cycle while response
+credits last. The one gap is a single idle cycle after the first of several
+completions of one cycle, when no response was waiting before them.
 
 The latency limits count core clock edges after the event, without
 contention. Because the FIFO events are inside the block, a testbench
@@ -500,17 +556,28 @@ and ``axi_arready`` high) returns on ``axi_rdata`` the number of events
 since the last core reset whose count edges are at or before core edge
 ``R-2``. An event with its count edge at ``R-1`` or ``R`` is first returned
 by a read taken at ``R+2``. Events that share a count edge are counted
-together. STATUS
-bits 7:0 and 19:16 read at ``R`` return the entries in use and the ports
-in link reset as they stood after core edge ``R-2``.
+together. STATUS bits 7:0 and 19:16 read at ``R`` return the entries in use
+and the ports in link reset as they stood after core edge ``R-2``. Bit
+``16+N`` is set after each of the core edges ``F+2`` to ``F'+1``, where ``F``
+and ``F'`` are the first ``clk`` edges after ``pN_lnk_rst_n`` falls and
+after it rises.
 
 An entry is in use from core edge ``T+2``, where ``T`` is the edge that
 takes its request, so the count after edge ``T+2`` includes it. An entry that
 ends with no line and no hold leaves the count at core edge ``P+2``, where
 ``P`` is the edge that raises ``rsp_valid`` for its response with a response
-credit available. A read taken at ``R`` therefore counts a request taken at
-edge ``R-4`` or earlier, and leaves out an entry whose response rose at edge
-``R-4`` or earlier.
+credit available. An entry that ends with an accepted line and no hold
+leaves it at the later of ``P+2`` and ``D+3``, where ``D`` is the edge that
+writes the line's second beat into the buffer. At the ports ``D+3`` is
+``B+2``, where ``B`` is the edge that raises ``rsp_dat_valid`` for the
+line's first beat, when that beat waits neither for a beat credit nor for
+another line. Entries leave the count one per cycle, so these edges hold
+only when no other entry leaves it at the same time, and each entry that
+leaves ahead moves the count edge one edge later.
+
+A read taken at ``R`` therefore counts a request taken at edge ``R-4`` or
+earlier. It leaves out an entry with no line and no hold whose response rose
+at edge ``R-4`` or earlier, when no other entry left the count with it.
 
 A write taken at ``cfg_clk`` edge ``W`` changes the register at ``W``. A
 read taken at ``W`` returns the old value, and a read taken at ``W+2`` or
@@ -610,10 +677,10 @@ several entries expire, the lowest is asked first. The time-out of a taken
 request stops until a command for that entry arrives on ``snp_``, which
 restarts it and clears any expiry not yet asked. An ``rty_clr`` stops it for
 good; a command and an ``rty_clr`` for one entry in the same cycle restart
-it. The top ignores a reissue request for an entry
-that owes nothing on the port, and hands no entry to a new request while a
-reissue request of any port names it, so a request raised before its entry
-ended is always ignored.
+it. The top ignores a reissue request for an entry that owes nothing on the
+port. It hands no entry to a new request while a reissue request of any
+port names it or the reissue unit is handling one for it, so a request
+raised before its entry ended is always ignored.
 
 While ``ack_hold`` is high, no ack flit without data leaves the receive
 FIFO at the edge that samples it. A flit that left at an earlier edge still
