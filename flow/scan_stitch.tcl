@@ -129,6 +129,25 @@ dict for {chain flops} $members {
       odb::dbNet_destroy $tied
     }
   }
+  # The chain's last QN may also feed logic. The port then gets a buffer of
+  # its own, so that the neighbour's load and the port budget stay off it.
+  set logic_loads 0
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads} {
+    set last [lindex $ordered end]
+    lassign [$last getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_buffer_$chain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+    [$buffer findITerm Y] connect $previous
+    global_connect
+  }
   $output connect $previous
 
   puts $listing "chain $chain [llength $ordered]"
