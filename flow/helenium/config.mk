@@ -46,7 +46,7 @@ export IO_PLACER_V = M5 M7
 # At 0.60 and above the cells packed beside u_port1 and u_port2 and
 # overflowed the global routes there, while the rows below the stack stayed
 # empty; 0.56 spreads them into those rows.
-export PLACE_DENSITY = 0.56
+export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/helenium/post_global_place.tcl
 # spare gates for metal-only ECOs, one for every hundred of the top's own cells
 export SPARE_PERCENT = 1
