@@ -98,3 +98,12 @@ reason = "no writable register field lies above bit 15, so the upper half of the
 what = "unread_input"
 names = ["req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]"]
 reason = "bits 95 to 56 of a request are reserved"
+
+# The divider that makes cfg_clk and axi_clk is clocked from the nearest
+# partition tap, about 190 ps ahead of the top's other registers, so that
+# the configuration registers behind it arrive with the flops on clk. The
+# AXI4-Lite ports count from cfg_clk's own registers and from axi_clk, both
+# of which follow the divider, so its own arrival moves no port budget.
+[[timing.offset]]
+name = ["u_clocking.divided*"]
+reason = "source of the generated clock cfg_clk and of the forwarded axi_clk, clocked early from a partition tap so that the configuration registers behind it land with the flops on clk"
