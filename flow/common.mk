@@ -32,4 +32,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # a scan output whose last flop also feeds logic
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# a sink over the slew limit after routing
+export SLEW_REPAIR_BUFFER = BUFx6f_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1

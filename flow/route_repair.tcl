@@ -2,8 +2,8 @@
 # markers where a pin sits hemmed in by a macro's obstruction or a supply
 # strap. The signal nets named at those markers lose their wires and are
 # routed again on the finished database, with placement, fill and every
-# other wire kept. The stage fails if markers remain, and changes nothing
-# when the router ended clean.
+# other wire kept. The stage fails if markers remain. The slew repair
+# follows on the same database.
 
 set odb_file $::env(RESULTS_DIR)/5_route.odb
 set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -81,11 +81,8 @@ lassign [marker_nets $drc_file] markers nets boxes
 set out [open $repair_report w]
 puts $out "router markers: $markers"
 if {$markers == 0} {
-  puts $out "routing repair: nothing to repair"
-  close $out
-  exit 0
-}
-if {[llength $nets] == 0} {
+  puts $out "routing repair: no markers"
+} elseif {[llength $nets] == 0} {
   puts $out "routing repair: FAIL, $markers markers name no signal net"
   close $out
   exit 1
@@ -97,7 +94,9 @@ set block [ord::get_db_block]
 # the global router's layers and capacities as in the flow
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 # From the second round on, the nets with pins near the markers lose their
 # wires as well, since a pin hemmed in by its neighbours' wires stays so
@@ -132,6 +131,7 @@ if {$markers > 0} {
   close $out
   exit 1
 }
+source $::env(PROJECT_DIR)/flow/slew_repair.tcl
 write_db $odb_file
 puts $out "routing repair: PASS"
 close $out
