@@ -1,7 +1,8 @@
 # moves a top placed with the band along the south edge to the stacked
 # floorplan of the band trials, with u_port0 and u_port1 where release 1.1
 # had them, the band between u_port1 and u_port2 and the partitions below
-# it turned MX, and the link pins of u_port2 and u_port3 with them
+# it turned MX, and the link pins of every partition with it (those of
+# u_port0 and u_port1 by whole M4 tracks)
 # Cells in the band's new keep-out go where the band was, so that the
 # keep-out rule still holds. The result is no legal placement.
 BEGIN {
@@ -50,6 +51,12 @@ in_components && /\+ (PLACED|FIXED) \(/ && $3 !~ /^(helenium_port|fakeregfile_)/
 }
 in_pins && /^ *- / {
   port = substr($2, 1, 3)
+}
+in_pins && /\+ PLACED \(/ && (port == "p0_" || port == "p1_") {
+  match($0, /\( [0-9]+ [0-9]+ \)/)
+  split(substr($0, RSTART + 2, RLENGTH - 4), place, " ")
+  y = port == "p0_" ? place[2] + 3264 : place[2] + 2160
+  sub(/\( [0-9]+ [0-9]+ \)/, "( " place[1] " " y " )")
 }
 in_pins && /\+ PLACED \(/ && (port == "p2_" || port == "p3_") {
   match($0, /\( [0-9]+ [0-9]+ \)/)
