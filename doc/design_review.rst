@@ -161,6 +161,62 @@ every case on a low entry, passed. The first lines were:
 
 The fix and its layout are described in ``runs/eco-1.rst``.
 
+Found after release 1.2
+-----------------------
+
+These cases were found in RTL simulation of release 1.2 (the frozen design
+with ECO 1) at ``ENTRIES`` 64 and 128, and by reading its checks against the
+requirements. Release 1.3 fixes each in the RTL and lays the design out
+again. Each bench run named below fails on release 1.2's RTL.
+
+===== ================================================== ======== ====================================================== ==========================================
+ID    Failing case                                       Severity Fix                                                    Covered by
+===== ================================================== ======== ====================================================== ==========================================
+M10   ``rst_n`` and ``cfg_rst_n`` are released together, serious  Both valids are cut by the configuration reset, as     ``make xcheck`` (joint release, responses
+      or both assert while a write response waits with            the readies are.                                       waiting across a reset); bench phase
+      ``axi_bready`` low. ``axi_bvalid`` and                                                                             ``axi_reset`` of run ``reset_cfg``
+      ``axi_rvalid`` show their power-up or old value
+      through the reset and at the first ``axi_clk``
+      edge after it.
+M11   ``rst_n`` falls inside the window of the ``clk``   serious  The divider, its phase copy and every gate enable flop ``make check-clock-resets`` on the
+      edge at which the divider would rise. The                   take the core reset from a register on ``clk`` (in     synthesized netlists
+      synchronizer's output reaches the divider's D               the partition ``reset_recent``). ``cfg_clk`` starts
+      input and the gate enable flops, so ``cfg_clk``,            one edge later after a reset and the gate predictor
+      ``axi_clk`` or a gated clock can show a runt edge.          settles for three cycles.
+M12   M8 was fixed only in part. The reissue unit takes  serious  The entries also keep the entry that the reissue unit  bench phase ``reissue_reuse`` of run
+      a request and reads the entry in the following              is handling, and a partition cancels a candidate whose ``reissue``; assertion
+      cycles, while the entry is released and handed              entry was cleared in the cycle of its pick.            ``no_release_while_kept``
+      out; or a partition picks an entry as its
+      candidate in the cycle of its ``rty_clr``. The
+      new request is reissued 7 to 30 cycles after it
+      was taken, or ends with status 1 under RETRY 0.
+M13   With no beat credits, an old ack of a failed       serious  The top's count pauses while a port waits for a data   bench phase ``held_ack_reuse`` of run
+      request waits in port 0's receive FIFO behind a             grant that an entry in its hold has snooped.           ``reuse_after_error``
+      data ack. The hold runs out, the entry returns
+      to the same generation, and the old ack completes
+      a new request with status 0.
+M14   A request snoops die 1 only, and die 0 sends data  serious  Each scoreboard keeps a bit per entry, set at the      bench phase ``unsnooped_port`` of run
+      acks for its entry at every generation. The one             entry's allocation on that port and cleared when it    ``latency``
+      that matches port 0's old generation is accepted:           ends, and both checks require it.
+      its line leaves under the request's ID and its ack
+      part sets shared bit 0 without a count in
+      ``DROPS0``.
+M15   With ``gating`` 1 the tick counts stop while their serious  The tick counts, the partition's receive read side     bench phase ``gating_ports`` of run
+      gates are closed, and an idle partition, the                and control, the data grant unit and the link-reset    ``config`` (the same stimulus with
+      data grant and the link-reset scan act one edge             scan run on the free-running clock.                    ``gating`` 0 and 1 compared edge by edge)
+      late, so status 1 responses, ``DROPS``\ N and
+      later traffic move against ``gating`` 0.
+M16   One request a cycle with a 64-cycle round trip at  minor    An entry that waits only for its response is released  bench phase ``full_rate`` of run
+      64 entries gives 955 requests per 1,000 cycles,             at the edge that sends it, and an empty free list      ``workload`` (figure
+      because a released entry passes three registers             hands it straight to the intake.                       ``bench_full_rate_per_kcycle``)
+      before a request can take it.
+M17   The clock report held only the flops on ``clk``    serious  The report counts the configuration registers into the ``make check-clocks``; the divider takes
+      to the latency and skew limits. The 55                      block's latency and skew, and the divider is clocked   its clock from the nearest partition tap
+      configuration registers behind the divider arrived          from a partition tap instead of a leaf of the top's    (``doc/clocking.rst``)
+      about 180 ps after them, so the skew over the               tree.
+      block was over 100 ps.
+===== ================================================== ======== ====================================================== ==========================================
+
 Review of the band floorplan
 ----------------------------
 
