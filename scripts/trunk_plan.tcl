@@ -131,6 +131,53 @@ proc search_ready {pin} {
   sta::redirect_string_end
 }
 
+# registers whose output reaches a generated clock's source through a few
+# cells of logic, such as the divider behind its clock mux. The sources are
+# the pins on which the top's func constraints create a generated clock, in
+# every mode, since in shift the same divider stands behind the mux that
+# then passes clk.
+proc clock_generators {} {
+  set found {}
+  set in [open constraints/helenium.func.sdc]
+  set text [read $in]
+  close $in
+  set sources {}
+  foreach {match pin_name} [regexp -all -inline {create_generated_clock [^\n]*\[get_pins ([^\]]+)\]\s*\n} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      lappend sources $pin
+    }
+  }
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach source $sources {
+    set pending [list [list [$source instance] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] cell depth
+      set pending [lrange $pending 1 end]
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend found [get_full_name $cell]
+        continue
+      }
+      if {$depth >= 3} {
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          lappend pending [list [$driver instance] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # latest rising arrival of every flop clock pin, as {clock {pin ps ...}};
 # register files and flops that drive a clock (the divider) are left out
 proc flop_arrivals {} {
@@ -139,6 +186,7 @@ proc flop_arrivals {} {
     error "no flops in the design"
   }
   search_ready $first
+  set generators [clock_generators]
 
   set arrivals [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -153,7 +201,7 @@ proc flop_arrivals {} {
         set drives_clock 1
       }
     }
-    if {$drives_clock} {
+    if {$drives_clock || [get_full_name $cell] in $generators} {
       continue
     }
     set clocks [get_property $pin clocks]
