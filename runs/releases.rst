@@ -1,9 +1,24 @@
 Release history
 ===============
 
-This record keeps what the project's front page said of releases 1.0 and
-1.1 while release 1.1 was current, up to commit ``ff8fbdd``. Their figures stand beside release 1.2's
-in the table of the front page.
+This record keeps what the project's front page said of releases 1.0, 1.1
+and 1.2 while each was current. Release 1.1's and 1.2's figures stand
+beside release 1.3's in the table of the front page, and release 1.0's are
+in ``runs/release-1.0.rst``.
+
+Release 1.2 is commit ``be65c8c``, the frozen design of ``b49e09b`` with ECO
+1, laid out again on release 1.1's floorplan set on the grid that placement
+keeps, with spare cells in the top and ECO 1 made in metal only on four of
+them. One ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` of a clean
+checkout of that commit rebuilt every level to GDS, ran the whole sign-off
+of the partition, of the top before its ECO and of the ECO level with the
+release bars, and every one of the project's own checks on the layouts that
+ship, and exited 0 in 1 hour 16 minutes (runs 108 to 110,
+``runs/release-1.2.rst``). Its final DEFs have the checksums ``1bf00051...``
+(partition), ``e1161127...`` (top) and ``db990677...`` (ECO level). Its
+documents were last changed at ``e800047``. Release 1.3 found seven faults
+and a clock check weaker than the requirements in it
+(``doc/design_review.rst``, M10 to M17).
 
 Release 1.1 is commit ``acfab71``, the frozen design of commit ``b49e09b``
 with ECO 1 (``runs/eco-1.rst``). One ``make signoff THREADS=8

@@ -126,3 +126,9 @@ run,level,entries,stage,cells,area_um2,utilization,wns_ns,tns_ns,hold_ns,overflo
 115,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 25 on run 103's layout: PASS on 104 windows; 282 of 532
 116,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 26 on run 103's layout: PASS on 106 windows; 287 of 532
 117,helenium_eco1,64,sign-off,,,,,,,,0,drc only with --seed 27 on run 103's layout: PASS on 104 windows; 290 of 532
+118,helenium_port,64,sign-off,,,,,,,,,whole run of 1670744's partition: FAIL electrical port_buffers (scan_out[0] meets logic with no buffer); every other check passed
+119,helenium,64,sign-off,,,,,,,72,0,whole run of 1670744's top at density 0.56: FAIL clocks (port skew of the divider 193.4 ps at SS) and levels (run 118); setup and hold passed
+120,helenium_port,64,sign-off,,,,,,,,,whole run with the scan output buffer: FAIL mutants (the compiled bench stopped on a null result in run reissue before any mutant)
+121,helenium,64,sign-off,,,,,,,163,0,whole run of the top at density 0.52: FAIL electrical (slew 355.6 ps at _53217_/A1 at SS against 320) and levels (run 120)
+122,helenium_port,64,sign-off,23127,3285.5,0.694,0.0286,0,0.0032,,0,release 1.3 (f3b4b6a) with --record: SIGNOFF PASS 27; mutants 27 of 30; IR 0.17%; 36 of 64 DRC windows
+123,helenium,64,sign-off,67434,8936.0,0.677,0.0070,0,0.0111,163,0,release 1.3 (f3b4b6a) with --record: SIGNOFF PASS 29; one slew repair buffer; mutants 27 of 30; IR 1.67%; wire 860.5 mm; 107 of 532 DRC windows
