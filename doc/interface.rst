@@ -174,9 +174,10 @@ list holds every entry in rising order, so the first requests take entries
 that ends with no line and no hold joins at the edge ``P`` that raises its
 response on ``rsp_valid``, and with the list empty it goes to the request
 taken at edge ``P+1``. Other entries are picked as they become ready, one
-per cycle and the lowest-numbered first, and a pick at edge ``P`` moves the
-entry of that response one cycle later. An entry that became ready later can
-therefore be handed out before one that became ready earlier.
+per cycle and the lowest-numbered first; when the pick releases another
+entry at edge ``P``, the entry of that response is picked like the others.
+An entry that became ready later can therefore be handed out before one
+that became ready earlier.
 
 For each die ``d`` with a non-zero mask byte, port ``d`` sends one core
 snoop to each of the eight cores of every flagged cluster, in order of

@@ -249,7 +249,7 @@ module helenium_entries #(
 
   // An entry that waits only for its response is released on the edge that
   // sends it, so that it can serve the next request one edge later. The pick
-  // goes first, and an entry that loses to it is picked a cycle later.
+  // goes first, and an entry that loses to it is picked like the others.
   assign send_release = sent_valid && (release_on_send[sent_entry] && !kept[sent_entry] && !accept_any[sent_entry]);
 
   always_ff @(posedge clk) begin
